@@ -1,0 +1,342 @@
+Serles-HRU specification
+========================
+
+Serles-HRU is the hit organizer and retrieval unit of the track-trigger ASIC.
+It stores the hits of eight detector layers as linked lists, one list for
+each superstrip, and returns, for each road that the pattern bank finds,
+every stored hit of the road's eight superstrips to the track fitter. It is
+built in ASAP7 at 900 MHz as two levels: ``hru_layer``, the layer partition,
+hardened once and placed eight times, and ``hru``, the top, which holds the
+spine logic, the eight partitions and the sensor keep-out.
+
+The ports, registers and the outcome of every collision of requests are in
+the interface description (Serles-HRU interface). The Murphi models and what
+they decided are in Protocol and pipeline models, and the bench runs in Test
+plan.
+
+Normal operation
+----------------
+
+Storing hits
+^^^^^^^^^^^^
+
+Each partition takes its layer's hit words from a 16-entry link buffer, one
+every two cycles at most, which is the full rate of a 450 Mword/s link at
+900 MHz. Hit ``i`` of an event (0 to 511, in arrival order) is written to
+bank ``i[1:0]`` at row ``{b, i[8:2]}``, where ``b`` is the event's buffer
+(``e mod 2``). The bank word holds the 22-bit hit and a 9-bit link to the
+index of the superstrip's previous tail.
+
+The pointer table has one 128-bit word for four superstrips, so superstrip
+``s`` is in word ``s[9:2]``, lane ``s[1:0]``. A lane holds:
+
+=======  =====  ============================================
+Field    Bits   Meaning
+=======  =====  ============================================
+tail     [8:0]  index of the newest hit of the list
+head     [17:9] index of the oldest hit of the list
+count    [24:18] number of hits, saturating at 127
+tag      [31:25] use of the table that wrote the lane
+=======  =====  ============================================
+
+Each buffer has its own table macro and a use counter that counts from 0 to
+126 and wraps. Tag 0x7F is the dead code and is never a use. A lane whose
+tag differs from its table's current use is an empty list, so tables are
+never cleared between events.
+
+Every hit is a read-modify-write of its table word. If the lane is live, the
+hit is appended: the new tail is ``i``, the count grows and the bank word's
+link is the old tail. Otherwise a new list starts with head and tail ``i``,
+count 1 and the current tag.
+
+Table pipeline
+^^^^^^^^^^^^^^
+
+The table macro is single-ported, so the writer's read-modify-write is
+spread over four edges. The read address is sampled at edge ``n``, the word
+is registered at ``n + 1``, the modified word at ``n + 2``, and the write is
+sampled at ``n + 3``. A hit issues every two cycles at most, so reads take
+even edges and writes odd ones. The next hit's read at ``n + 2`` returns the
+word from before the pending write. When that hit falls in the same 128-bit
+word of the same buffer, the pipeline takes the pending word in place of the
+macro's output. The match is on the word and not only on the superstrip,
+because the write rewrites all four lanes.
+
+Events and roads
+^^^^^^^^^^^^^^^^
+
+A word with ``hit_eoe`` set closes the layer's event. The partition waits
+for its last table write and then reports the close to the spine. It takes
+the first word of the next event only when that event's buffer is free.
+
+When every layer has closed event ``e``, the spine opens the road input for
+it. Each road takes the lowest free of 32 slots. In the cycle after it is
+accepted, the spine sends each layer its superstrip with the slot and the
+event bit. A partition's request queue has 32 entries, one for each slot, so
+it never refuses a request.
+
+The dispatcher reads the table word of the request on the closed table and
+hands the list to the lowest-numbered free walker among the active ones. An
+empty list sends a token (slot and overflow) instead. A walker starts at the
+tail and follows the links to the head. Each hop takes two cycles. The first
+is the bank read. The second carries the bank arbitration, the conflict
+check and the crossbar address mux. The hit writer shares the four banks
+with the walkers and always wins its bank, and walkers that want one bank in
+the same cycle take turns in round robin. Walks read only closed events, so
+a walker never reads a row that the writer is filling.
+
+Each returned hit is queued with its slot to the partition's one response
+port. The last hit of a list carries a last flag and the layer's overflow
+bit. An empty-list token travels in a separate field of the response beat,
+so one beat can carry a hit and a token.
+
+Output and completion
+^^^^^^^^^^^^^^^^^^^^^
+
+The spine keeps a 16-entry buffer for each lane and one output register for
+all lanes and the completion field, under one valid/ready pair. A layer
+counts as done for a slot when its last hit enters the output register, or
+when its empty-list token arrives. Once all eight layers are done, the
+completion record (road ID, event bit, slot, overflow) is queued and goes out
+in a later beat. The slot is free again once the fitter has taken it.
+
+When the closing word of event ``e`` has been accepted and every slot of the
+event has completed, the spine sends the end-of-event record and releases
+buffer ``e mod 2`` to the partitions, which may then write event ``e + 2``
+into it. Roads of event ``e + 1`` may start while slots of event ``e`` are in
+flight, because each event has its own table and bank rows.
+
+Configuration
+^^^^^^^^^^^^^
+
+The APB block runs on ``pclk``. Every access crosses to ``clk`` over a
+four-phase request/acknowledge handshake. Partition accesses go out on that
+layer's configuration port, so every address of the window, spare ones too,
+reaches the partition. The layer control register sets the number of active
+walkers, so the workload can be measured at four walkers whatever the build's
+``WALKERS``.
+
+Limits and errors
+-----------------
+
+=====================================  =====================================
+Case                                   Behaviour
+=====================================  =====================================
+Hit 512 or later in an event           Dropped. The layer's overflow flag is
+                                       set for the event and travels with
+                                       the last hit or token of every list
+                                       of that event.
+A list of more than 127 hits           The count saturates at 127 and the
+                                       walk still returns every hit.
+A link that does not point to an       The walk stops with last and overflow
+older hit, or a walk of 512 hops       set, so a corrupt list cannot hold a
+                                       slot forever.
+All 32 slots busy                      ``road_ready`` is low until a
+                                       completion is taken.
+Next buffer not yet released           ``hit_ready`` of that layer is low.
+Long ``trk_ready`` stall               Lane buffers fill, each partition's
+                                       response queue, walkers and request
+                                       queue hold, and nothing is lost.
+Road ID 0xFFFFF                        The closing word of the event's
+                                       roads. It takes no slot.
+A tag that would repeat                The scrubber rewrites stale lanes to
+                                       the dead code before it can.
+=====================================  =====================================
+
+Stale tags and the scrubber
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A lane written in use ``u`` of its table is stale from use ``u + 1`` on, and
+its tag would read as live again at use ``u + 127``. The scrubber prevents
+that. It works only on a closed table, in cycles without a lookup, with one
+scrub in flight. It reads a word, and two cycles later writes it back with
+every lane whose tag is neither the current use nor the dead code set to
+the dead code. Its write wins over a lookup in the same cycle, which waits
+one cycle. A buffer is released to the writer only after the scrubber has
+done at least 4 words of its table in the current use, and with no scrub in
+flight. A table of 256 words is therefore swept within 64 uses, half of the
+127 after which a tag repeats. After ``rst_n`` every word of both tables is
+written dead before the first hit, because SRAM content at power-up is
+random and would alias.
+
+Resets
+------
+
+``rst_n`` is synchronized once in the spine, stretched to at least 64
+cycles after it rises, and sent to every partition through the same number
+of pipeline flops, so all of them leave reset in one cycle. Every flop has a
+synchronous reset or none. The outputs ``hit_ready``, ``road_ready`` and
+``trk_valid`` are also gated by the ``rst_n`` pin and by every stage of the
+reset path, so no transfer is accepted between a falling pin and the
+internal reset, and none is accepted after a short pulse and then erased.
+The minimum low time of ``rst_n`` is 3 ``clk`` cycles. The stretch makes the
+internal reset longer than 4 ``pclk`` cycles, so the APB side always sees
+it.
+
+A core reset alone clears the links, slots, events, tables and output, and
+keeps the partition configuration. The partitions then initialize their
+tables (256 cycles) and raise ``link_ready``, and the spine raises
+``hit_ready`` and ``road_ready`` once every layer has done so. After the
+reset, every hit link and the pattern bank must start again at the first
+word of one common event, because the links carry no event number. The
+fitter discards the slots that were open at the reset.
+
+``presetn`` alone resets the APB side and, synchronized into ``clk`` and
+sent beside the core reset, the partition configuration registers. Traffic
+goes on, and the active walker count returns to its reset value of 4.
+
+After either reset, each side of the APB crossing ignores a request or an
+acknowledge that is already high until it has seen it low, so no access is
+created or repeated. An access that meets a core reset ends with
+``apb_pslverr``.
+
+Modes
+-----
+
+In ``func`` mode ``scan_en`` and ``test_mode`` are low. In ``shift`` mode both
+are high and both clocks run at 10 ns. ``test_mode`` holds every clock gate
+open. Shift loads every flop on both clocks, so leaving ``shift`` needs both
+resets with both clocks running.
+
+Full scan uses the SDFH flops of the library, swapped in after the floorplan
+by a script of the flow. Chains are stitched by location after placement,
+one clock domain to a chain. Each partition has 4 chains, which pass through
+the top to its own scan ports, and the spine has 7 chains on ``clk`` and one
+on ``pclk``.
+
+Road latency
+------------
+
+========  ============================================================
+Edge      Step
+========  ============================================================
+0         road accepted into the spine's input register
+1         slot allocated, request registers of the eight layers loaded
+2         request registered at the partition's input
+3         table address sampled by the macro
+4         walker loaded from the table word
+5         bank address sampled by the macro
+6         tail hit captured by the walker
+7         partition's response register
+8         spine's lane input register
+9         ``trk_`` output register
+========  ============================================================
+
+That is 9 cycles against the limit of 13. The spare cycles are kept for the
+far rows, the detour around the keep-out and a table output register, should
+timing need them. The bench's latency run measures the figure.
+
+Throughput
+----------
+
+A lane carries at most one hit a beat, so the peak is 8 hits a cycle. A
+walker returns one hit every two cycles, so four active walkers can offer 2
+hits a cycle against the lane's 1. Lookups use any cycle on the closed table,
+so a partition takes up to one list a cycle. With lists of 1.3 hits on
+average, a rate of 6 hits a cycle needs about 0.58 roads a cycle. A slot is
+held from acceptance until its completion is taken, about 12 cycles with no
+contention, so 32 slots carry up to about 2.7 roads a cycle. Without the
+separate token field, an empty list would cost a beat, and lists of one hit
+would halve the lane rate.
+
+Hits arrive at 0.5 a cycle on each link, so an event of 512 hits a layer
+takes at least 1,024 cycles to store. To keep 6 hits a cycle at the output,
+the roads of one event must therefore return about 6,000 hits, each hit being
+found by several roads.
+
+Floorplan
+---------
+
+=========================  ==================================================
+Item                       Value
+=========================  ==================================================
+Die                        about 423 x 392 um
+Spine                      60.48 um wide, at the center, north to south
+Partitions                 four on each side, west column mirrored (MY)
+Partition outline          176.04 x 88.02 um (2:1, 326 rows)
+Row pitch                  95.04 um (7.02 um plain channels)
+Grid for origins           8.64 um (common multiple of row, site and every
+                           routing pitch)
+Keep-out                   28 x 36 um plus 4 um halo, on the spine axis, its
+                           center 40% of the die height up from the south
+Partition layers           M1 to M6
+Top layers                 M1 to M7 for signals, M8 and M9 for power
+=========================  ==================================================
+
+A partition has all its ports on the short edge that faces the spine. A copy
+placed MY is flipped about its own width, so the track and strap grid of the
+master lines up in the top when the mirrored copy's east edge, its master's
+origin, lies on the 8.64 um grid. The pin order from north to south is then
+the same on both sides.
+
+Inside the master, going away from the spine, come the port logic (link
+buffer, dispatcher, response queue, configuration), the bank pair and the
+table pair. In each pair one column is mirrored, so that both columns' M4
+pins face a logic channel between them. The walkers, crossbar and
+arbitration sit in the bank channel, and the read-modify-write datapath in
+the table channel.
+
+The outline is the smallest 2:1 rectangle that holds the 84 um table macro
+with a 2 um halo. Utilization is counted as (cells + macros) / core. The six
+macros take 4,213 um2, so 50% in this outline needs about 3,530 um2 of cells.
+The measured cell area decides the outline at RTL freeze, and logic is never
+added to fill it.
+
+North pins sit above the spine, in layer order, with the west links west of
+the road input. South pins sit below it, lanes in layer order, with APB to
+one side. The keep-out has a hard placement blockage and routing blockages on
+M1 to M7, and spine routes pass it in the 12 um strips on each side.
+
+Clocking
+--------
+
+``clk`` enters at the north edge on the spine axis. A placed trunk runs down
+the spine with one tap for each partition row, and each tap drives the two
+partitions' ``clk`` pins and the spine registers of that row. The tree below
+each tap is built by the tool, and the partitions' insertion delay, taken
+from their timing views, is balanced at the top. ``pclk`` has its own tree in
+the spine's south end. Flops and clock buffers are LVT.
+
+Port budgets count from the mean clock arrival at each interface's port
+registers, so those registers must lie within 30 ps of their mean. The
+integration notes give each interface's insertion delay for the chip's tree.
+
+Timing budgets
+--------------
+
+=====================================  =========
+Item                                   Value
+=====================================  =========
+Period of ``clk``                      1,111 ps
+Setup uncertainty                      35 ps
+Hold uncertainty                       8 ps
+On-chip variation, cells and nets      5%
+Derate on SRAM arcs (typical view)     10%
+SRAM clock to output, derated          240 ps
+Partition input delay, all ports       650 ps
+Partition output delay, all ports      650 ps
+=====================================  =========
+
+A register-to-register path has 1,111 ps less 35 ps and 5% on both clock
+paths. Every signal between the levels is registered at both ends. A
+partition port therefore has 1,111 - 35 - 650 = 426 ps inside the
+partition, which holds a register and a few buffers. The spine keeps the
+same 426 ps on its side for its register and buffers, and the 650 ps budget
+covers the crossing of up to about 420 um of wire and buffers. The one set
+holds for all eight copies in both orientations, which flat timing checks.
+
+Power grid
+----------
+
+The partition grid has M1 and M2 rails, M5 and M6 straps, and its supply pins
+on M6. The SRAMs' M4 supply pins are reached from the M5 straps over them.
+The spine has the same rails and straps. M2, M6 and M8 all run horizontally
+and cannot meet, so the top adds vertical M7 straps over the whole die except
+the keep-out, joined to the M6 below and to the M8 and M9 mesh above. The
+top is fed at bump points on M9.
+
+The static drop of 2% per rail is shared between the levels, because their
+drops add: 0.5% inside a partition and 1.5% at the top. Drop analysis counts
+2.0 mW for each 256x32 bank and 4.5 mW for each 256x128 table, as estimates.
+At the top each partition draws its own workload power, SRAM estimates
+included, at its M6 supply pins.
