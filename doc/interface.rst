@@ -95,7 +95,7 @@ high only when
 
 * every layer has closed the event that the roads belong to,
 * the closing word of the previous event has been accepted, and
-* a road slot is free.
+* a road slot is free, also for the closing word, which takes none.
 
 Roads of event ``e + 1`` can be accepted while slots of event ``e`` are still
 in flight.
@@ -323,12 +323,22 @@ Completion against the slot's last hit       A layer counts as done when its
                                              token reaches the spine. The
                                              completion goes out in a later
                                              beat.
-Event close and buffer release               A buffer is released only after
-                                             the closing word has been
-                                             accepted and every slot of the
-                                             event has completed. Event
+Event close and buffer release              Events are released in event
+                                             order. A buffer is released
+                                             only after the closing word of
+                                             its event has been accepted and
+                                             every completion record of the
+                                             event has been taken. Event
                                              ``e + 2`` is written only after
-                                             that release.
+                                             that release, so a stalled
+                                             fitter can hold ``hit_ready``
+                                             low.
+End-of-event record and completions          The end-of-event record of
+in one beat                                  event ``e`` goes out ahead of
+                                             any queued completion of event
+                                             ``e + 1``. All completions of
+                                             ``e`` were taken before it was
+                                             made.
 Two roads in flight for one superstrip       Both walks read the same list
                                              independently, and both get
                                              every hit.

@@ -69,8 +69,10 @@ A word with ``hit_eoe`` set closes the layer's event. The partition waits
 for its last table write and then reports the close to the spine. It takes
 the first word of the next event only when that event's buffer is free.
 
-When every layer has closed event ``e``, the spine opens the road input for
-it. Each road takes the lowest free of 32 slots. In the cycle after it is
+When every layer has closed event ``e`` and the closing word of event
+``e - 1`` has been accepted, the spine opens the road input for it. The
+closing word uses the same ``road_ready``, so it also waits for a free slot,
+although it takes none. Each road takes the lowest free of 32 slots. In the cycle after it is
 accepted, the spine sends each layer its superstrip with the slot and the
 event bit. A partition's request queue has 32 entries, one for each slot, so
 it never refuses a request.
@@ -100,11 +102,24 @@ when its empty-list token arrives. Once all eight layers are done, the
 completion record (road ID, event bit, slot, overflow) is queued and goes out
 in a later beat. The slot is free again once the fitter has taken it.
 
-When the closing word of event ``e`` has been accepted and every slot of the
-event has completed, the spine sends the end-of-event record and releases
-buffer ``e mod 2`` to the partitions, which may then write event ``e + 2``
-into it. Roads of event ``e + 1`` may start while slots of event ``e`` are in
-flight, because each event has its own table and bank rows.
+Events are released strictly in order. The oldest unreleased event ``e``
+is released once its closing word has been accepted, every one of its
+completion records has been taken, and the end-of-event register is empty.
+The release loads the end-of-event record (road ID 0xFFFFF, the event bit of
+``e``) into that one-entry register and sends the release of buffer
+``e mod 2`` to the partitions, which may then write event ``e + 2`` into it.
+The ``trk_done`` field takes the end-of-event register ahead of the
+completion queue. The end-of-event record has a register of its own because
+events without roads would otherwise fill the completion queue while the
+fitter stalls. A stalled fitter therefore also holds back releases, and the
+layers lower ``hit_ready`` after at most two events.
+
+The close mask of buffer ``b``, which collects the layers' close reports, is
+cleared when the closing word of the event in ``b`` is accepted. A mask that
+was cleared only at release would still hold event ``e``'s reports while
+``e`` is in flight, and would open the road input for event ``e + 2``.
+Roads of event ``e + 1`` may start while slots of event ``e`` are in flight,
+because each event has its own table and bank rows.
 
 Configuration
 ^^^^^^^^^^^^^
