@@ -67,9 +67,12 @@ Hit links
 
 Each layer delivers the hits of one event, then a word with ``hit_eoe`` set,
 then the hits of the next event. A word with ``hit_eoe`` set carries no hit,
-and its data is ignored. The source may offer a word on every cycle. The unit
-accepts at most one word every two cycles on each link, which is the link's
-full rate of 450 Mword/s.
+and its data is ignored. A link's full rate is 450 Mword/s, one word every
+two cycles. The source may still offer a word on every cycle, for example to
+catch up after ``hit_ready`` was low. The unit can accept a word on any
+cycle, buffers it, and stores one word every two cycles on each link. When
+its buffers fill, ``hit_ready`` falls, so a source that offers a word every
+cycle is held to about the full rate.
 
 Hits of an event are numbered in arrival order from 0. Hits 0 to 511 are
 stored. Hit 512 and later hits of the same event are dropped, and the layer's

@@ -129,7 +129,8 @@ four-phase request/acknowledge handshake. Partition accesses go out on that
 layer's configuration port, so every address of the window, spare ones too,
 reaches the partition. The layer control register sets the number of active
 walkers, so the workload can be measured at four walkers whatever the build's
-``WALKERS``.
+``WALKERS``. The build has 6 walkers in each partition (the parameter allows 2
+to 6), the count that comes nearest to the planned size of the partition.
 
 Limits and errors
 -----------------
