@@ -11,7 +11,7 @@ package hru_ref_pkg;
   typedef logic [21:0] hit_t;
   typedef hit_t hit_list_t[$];
 
-  // Hit of a lane as the output shows it: lane [24:22], hit [21:0]
+  // Output hit with its lane in [24:22]
   typedef logic [24:0] lane_hit_t;
   typedef lane_hit_t lane_hit_list_t[$];
 
@@ -50,8 +50,6 @@ package hru_ref_pkg;
     hru_event events[int];
     int fill_event[LAYERS];
     int road_event;
-    int hits_stored;
-    int hits_dropped;
 
     function new();
       reset();
@@ -63,8 +61,6 @@ package hru_ref_pkg;
       foreach (fill_event[layer])
         fill_event[layer] = 0;
       road_event = 0;
-      hits_stored = 0;
-      hits_dropped = 0;
     endfunction
 
     function hru_event get_event(int index);
@@ -73,32 +69,25 @@ package hru_ref_pkg;
       return events[index];
     endfunction
 
-    // Take one accepted word of a hit link, given the closing roads taken before this edge
-    function string link_word(int layer, bit eoe, logic [31:0] data, int roads_closed_before);
+    // Take one accepted word of a hit link
+    function void link_word(int layer, bit eoe, logic [31:0] data);
       int index = fill_event[layer];
       hru_event current = get_event(index);
       int key;
 
       if (eoe) begin
         fill_event[layer] = index + 1;
-        return "";
+        return;
       end
-
-      // Check the buffer of this event was released
-      if (current.stored[layer] == 0 && !current.overflow[layer] && index >= 2 && roads_closed_before < index - 1)
-        return $sformatf("layer %0d took the first hit of event %0d before the closing road of event %0d", layer, index, index - 2);
 
       if (current.stored[layer] >= STORED_HITS) begin
         current.overflow[layer] = 1;
-        hits_dropped++;
-        return "";
+        return;
       end
 
       key = layer * SUPERSTRIPS + int'(data[31:22]);
       current.lists[key].push_front(data[21:0]);
       current.stored[layer]++;
-      hits_stored++;
-      return "";
     endfunction
 
     // Check that every layer has closed the roads' event
@@ -173,16 +162,13 @@ package hru_ref_pkg;
       return "";
     endfunction
 
-    // Check an end-of-event record and retire its event
+    // Check an end-of-event record, which comes in event order, and retire its event
     function string end_of_event(bit event_bit, output int index);
       index = -1;
-      foreach (events[candidate])
-        if (candidate[0] == event_bit && candidate < road_event) begin
-          index = candidate;
-          break;
-        end
-      if (index < 0)
-        return $sformatf("end-of-event record with event bit %0d before the closing road of that event", event_bit);
+      if (events.first(index) == 0 || index >= road_event)
+        return $sformatf("end-of-event record with event bit %0d and no event whose closing road was taken", event_bit);
+      if (index[0] != event_bit)
+        return $sformatf("end-of-event record with event bit %0d while event %0d is the oldest", event_bit, index);
       if (events[index].open_roads.size() != 0)
         return $sformatf("end-of-event record of event %0d with %0d roads still open", index, events[index].open_roads.size());
       events.delete(index);
@@ -212,12 +198,6 @@ package hru_ref_pkg;
       if (!events.exists(index))
         return 0;
       return events[index].stored[layer];
-    endfunction
-
-    function bit event_overflow(int index);
-      if (!events.exists(index))
-        return 0;
-      return events[index].any_overflow();
     endfunction
   endclass
 

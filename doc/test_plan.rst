@@ -1,0 +1,285 @@
+Test plan
+=========
+
+The top-level testbench (``tb/hru_tb.sv``) drives ``hru`` at its ports only,
+as the deserializers, the pattern bank, the track fitter and the APB master
+would. It is written from the interface description and the specification,
+not from the RTL. A reference model (``model/hru_ref_pkg.sv``) predicts every
+list that the unit must return, and a scoreboard in the bench compares each
+completion with it. Every run ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+Testbench
+---------
+
+The bench has these parts:
+
+* One driver for each hit link. It offers a word whenever its queue holds
+  one and holds it until ``hit_ready``. It can offer words back to back, at
+  one word every two cycles, or with random gaps.
+* A road driver, built the same way, which sends the roads of one event and
+  then its closing word (road ID 0xFFFFF).
+* A fitter model that drives ``trk_ready`` high, randomly, or with long
+  stalls of 20 to 250 cycles, and that can hold it low.
+* An APB master on ``pclk``, which runs beside the traffic.
+* The reference model, a class ``hru_ref`` in the package ``hru_ref_pkg``.
+  It is given every word that the unit accepts, and keeps for each event and
+  layer the stored lists (newest first, at most 512 hits) and the overflow
+  flags. For a road it returns each layer's list and the overflow bit, which
+  is set when any layer dropped a hit of that event.
+* A scoreboard, which collects the hits of each slot by lane in arrival
+  order. At a completion record it looks up the road ID in the event named by
+  the event bit and compares all eight lists and the overflow bit.
+
+The core clock runs at the period given by ``+period_ns``. ``pclk`` runs at
+10 ns with a phase offset in odd picoseconds that differs from run to run.
+Stimulus comes from the bench's own generator, seeded by ``+seed``, so a run
+repeats exactly. Road IDs are unique within an event and may repeat between
+events.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Check
+     - Rule
+   * - The lists of every completion equal the model's (order, content and
+       count), and the overflow bit agrees
+     - Output to the track fitter
+   * - A completion comes in a later beat than every hit of its slot
+     - Output to the track fitter
+   * - A hit arrives only for a slot that holds a road, and a slot completes
+       once for each road
+     - Output to the track fitter
+   * - End-of-event records (slot 0, overflow 0) come once for each event, in
+       event order, after every completion of their event has been taken
+     - Output to the track fitter
+   * - A beat that is not taken stays unchanged, and ``trk_valid`` stays high
+       until it is taken
+     - Output to the track fitter
+   * - ``trk_valid`` is high only with a valid lane or record
+     - Output to the track fitter
+   * - No road word, closing words included, is accepted while 32 roads are
+       in flight
+     - Road input
+   * - Roads of an event are accepted only after every layer has sent the
+       end of that event
+     - Road input
+   * - ``hit_ready``, ``road_ready`` and ``trk_valid`` are low at every edge
+       with ``rst_n`` low
+     - Resets
+   * - ``hit_ready`` stays low for at least 256 cycles after ``rst_n`` rises
+     - Resets
+   * - ``apb_pready`` is low while ``presetn`` is low
+     - APB
+   * - Nothing is left at the end: no queued word, open road, open event or
+       collected hit
+     - Output to the track fitter
+
+A watchdog stops the run with ``BENCH FAIL`` after 8,000 cycles without any
+handshake or APB access, and an APB access fails after 400 wait states. Most
+runs end by reading the six counters (0x008 to 0x01C) and comparing them
+with the bench's own counts.
+
+Runs
+----
+
+Each run is one plusargs entry. The name is what you pass as ``+test``. Only
+``workload`` holds the links to one word every two cycles. The other runs
+offer link words back to back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 34 20
+
+   * - Run
+     - Drives
+     - Checks in addition
+     - Covers
+   * - ``workload``
+     - 24 events back to back on all eight links at one word every two
+       cycles, 18 to 22 lists a layer of 1 or 2 hits (1.3 on average), 48
+       roads an event, ``trk_ready`` high
+     - Sustained hits per cycle at four walkers, set and read back on every
+       layer
+     - Throughput, review case 2
+   * - ``latency``
+     - 4 events, then roads one at a time into an idle unit: for each layer a
+       road with only that layer's list filled, and one with all eight
+     - Cycles from the edge that takes a road to the edge that loads its
+       first hit into the output register. Each road takes slot 0, the
+       lowest free one.
+     - Road latency
+   * - ``core_reset``
+     - ``rst_n`` alone, low for 300 cycles, while layers 0 to 3 have sent
+       the end of event 3 and offer hits of event 4, layers 4 to 7 are in
+       mid-event, and a road with a list of 150 hits is in flight. Hits, a
+       road and an APB write are offered in the first cycle after the reset.
+     - No handshake with ``rst_n`` low. An APB write and read during the
+       reset end with ``pslverr``. The walker count of 2 survives on every
+       layer. The words offered in the first cycle are stored. The APB write
+       there has an effect exactly when it ends without ``pslverr``.
+     - Resets, review cases 7, 8 and 14
+   * - ``apb_reset``
+     - ``presetn`` alone in mid-traffic, during an APB write to layer 3
+     - The write is abandoned, every layer's CONTROL returns to 4, a read
+       offered in the first ``pclk`` cycle after ``presetn`` rises completes
+       with 4, and traffic and counters go on
+     - Resets, review case 6
+   * - ``short_reset``
+     - A 3-cycle ``rst_n`` pulse between two ``pclk`` edges, during an APB
+       write to layer 1, with roads in flight
+     - The write ends with ``pslverr`` and has no effect, a later access
+       works, and every word after the pulse is stored once
+     - Review cases 7 and 16
+   * - ``limits``
+     - 515 hits on layer 2 in one event, lists of 200, 130 and exactly 512
+       hits, empty lists, and 40 roads while ``trk_ready`` is held low, then
+       random stalls
+     - Hits 512 to 514 are dropped and every road of that event has
+       overflow. Layer 2 shows HIT_COUNT 512 and the overflow status while
+       the event is open, and OVERFLOW_EVENTS is 1 on layer 2 alone. The
+       512-hit list has no overflow. STATUS shows 32 busy slots.
+     - Limits and errors
+   * - ``stalls``
+     - 10 events without roads while the fitter holds ``trk_ready`` low for
+       400 cycles, then 8 events with lists of 1 to 6 hits under long and
+       random stalls, with gaps on links and roads
+     - Every layer with words to send has ``hit_ready`` low at the end of the
+       hold. The ordering checks above hold under stalls.
+     - Review case 3
+   * - ``closing``
+     - Events with roads and hits, hits alone, roads alone (all lists
+       empty), and neither. Event 4 has a list of 150 hits, and event 5 uses
+       the same road IDs (0xFFFFE among them). Event 7 then keeps its roads
+       while the fitter holds for 300 cycles, event 8 has none, and the
+       roads of event 9 wait.
+     - End-of-event records, completions of event 5 that overtake the long
+       road of event 4 and are attributed by the event bit, and no road of
+       event 9 before every layer has sent the end of event 9
+     - Review cases 4 and 13
+   * - ``tags``
+     - 510 events. Event 0 writes one table word at 2-cycle spacing (same
+       lane and neighbouring lanes) and one superstrip on each layer, and
+       event 1 does the same in the other table. Later events have no hits
+       on those superstrips.
+     - The superstrips written once read empty at uses 1, 64, 127 and 254 of
+       their table, and the forwarded lists are complete
+     - Review case 1, forwarding
+   * - ``scrub``
+     - 10 events. Even events put one hit in every table word (256 hits a
+       layer), odd events 2 to 8 hits a layer, and every hit is read by a
+       road. Each even event waits in the link buffers for the release of
+       its table, so the writer starts at the release.
+     - Every hit is read back, including the first hits written after each
+       buffer release, whichever word a scrub held at that moment
+     - Review case 5
+   * - ``apb``
+     - Every spine register, all 16 addresses of every partition window,
+       unmapped addresses (0x024, 0x03C, 0x100, 0x3FC, 0x600, 0x7F0, 0xFFC),
+       and walker counts 1, 2, 4, 0 and 7 on layer 0 with four lists of 24
+     - ID at all four byte offsets, reset values, read-only and spare
+       registers ignore writes and read zero, no ``pslverr``, HIT_COUNT in
+       mid-event, STATUS with the road input open, the counters and their
+       clear. One walker (and 0) takes at least 180 cycles for the 96 hits,
+       two take at most 3/4 of that, and 4 and 7 no more than two.
+     - APB and registers
+   * - ``random``
+     - 24 random events (0 to 16 lists a layer of 1 to 6 or 1 to 40 hits, 0
+       to 40 roads, 0 to 40% empty lists), random gaps and stalls, with
+       ``+seed=3``
+     - The checks of every run
+     - Random traffic
+
+Cases from the protocol and pipeline models
+-------------------------------------------
+
+Each counterexample and fault case of the Murphi models is a case of one
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Model case
+     - Bench case
+   * - Stale close mask
+     - ``closing``, events 7 to 9: no road of event 9 is taken while event 7
+       holds its roads and event 9 cannot be written
+   * - Release out of event order
+     - ``closing``, events 7 to 9, and every run: end-of-event records come
+       in event order
+   * - End-of-event records overflow the completion queue
+     - ``stalls``, the 10 events without roads under a 400-cycle hold
+   * - Completion in the beat of the last hit, or done counted at the lane
+       buffer
+     - Ordering checks of every run, under the stalls of ``stalls``
+   * - Slot freed when its completion is queued
+     - ``limits``, all 32 slots busy, then random stalls
+   * - No forwarding, or forwarding by superstrip
+     - ``tags``, event 0
+   * - Release during a scrub
+     - ``scrub``
+   * - Too small a scrub quota, no quota, or a use that takes the dead code
+     - ``tags``, reads 127 and 254 uses after the write
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 12 63
+
+   * - Figure
+     - Run
+     - Definition
+   * - ``hits_per_cycle``
+     - workload
+     - Hits taken on all lanes between the end-of-event records of events 3
+       and 21, divided by the cycles between them. The specification's limit
+       is at least 6.
+   * - ``steady_start_ns``, ``steady_end_ns``
+     - workload
+     - Simulation times of those two records, which bound the window for
+       power
+   * - ``road_latency_cycles``
+     - latency
+     - Worst latency over the 36 roads. The specification's limit is at
+       most 13.
+   * - ``cycles``
+     - every run
+     - ``clk`` cycles from time zero to the end of the run
+
+Running the bench
+-----------------
+
+You run all twelve runs through the sign-off command from the project root:
+
+.. code-block:: sh
+
+   make bench
+
+For a single run while you debug, build the bench with Verilator yourself
+and pass one entry, for example ``+test=stalls +period_ns=1.111``. The
+macro models in ``tb/models`` and a model of the clock gate cell must be on
+the file list.
+
+Open points
+-----------
+
+The bench cannot see inside the unit, so some cases are reached by timing
+and not forced. Whether the scrubber is busy at a buffer release in
+``scrub`` depends on the traffic, and the bench varies the event sizes to
+land releases at different points. The slot that a road takes is predicted
+only in ``latency``, so elsewhere a hit on a wrong slot is found through the
+lists of the completion that collects it.
+
+The link buffer accepts words of the next event before its table buffer is
+free, so the bench does not check when a layer starts the next event. It
+checks only that the words are stored in the right event.
+
+The outcome of an APB access that starts in the first ``pclk`` cycle after
+``rst_n`` rises is not stated in the interface description. ``core_reset``
+accepts either outcome as long as ``pslverr`` and the effect agree.
