@@ -80,9 +80,10 @@ overflow flag is set for that event. An event can hold any number of hits
 from zero upwards.
 
 A layer stores event ``e`` in buffer ``e mod 2``. Once it has closed event
-``e``, it accepts the first hit of event ``e + 1`` only when buffer
+``e``, it stores the first word of event ``e + 1`` only when buffer
 ``(e + 1) mod 2`` is free, which it is after the spine has released event
-``e - 1``. Until then ``hit_ready`` of that layer stays low.
+``e - 1``. Until then words of event ``e + 1`` wait in the link buffers, and
+``hit_ready`` of that layer falls once they are full.
 
 Road input
 ----------
@@ -106,7 +107,7 @@ in flight.
 Output to the track fitter
 --------------------------
 
-Each accepted road takes one of 32 slots. Every stored hit of the road's
+Each accepted road takes the lowest-numbered free slot of 32. Every stored hit of the road's
 eight superstrips comes out once, on the lane of its layer, tagged with the
 slot. The hits of one list come out newest first. Hits of different slots can
 be interleaved on a lane, and the lanes are independent of each other, so
@@ -117,7 +118,8 @@ with the road ID is sent in ``trk_done``. It comes in a later beat than every
 hit of that slot, never before or in the same beat. Its overflow bit is set
 if any layer had dropped hits of that event (the 513th hit or later), or if
 a list walk was stopped because a link did not point to an older hit or ran
-past 512 hops. The slot is free again once the completion has been taken.
+read 512 hits without reaching the head. The slot is free again once the
+completion has been taken.
 
 After the last completion record of event ``e``, the spine sends an
 end-of-event record: ``trk_done`` valid, road ID 0xFFFFF, slot 0, overflow 0,
@@ -133,9 +135,10 @@ before the last completions of event ``e``.
 Road latency
 ------------
 
-Without contention (the partitions idle, lists in the banks, ``trk_ready``
-high) the first hit of a road's shortest non-empty list appears at the
-outputs at most 13 cycles after the road was accepted.
+Road latency counts the cycles from the edge that accepts a road to the edge
+that loads its first hit into the ``trk_`` output register. Without
+contention (the partitions idle, lists in the banks, ``trk_ready`` high) it
+is at most 13 cycles.
 
 APB
 ---
@@ -146,7 +149,10 @@ and takes about 8 ``pclk`` cycles, with wait states. Unmapped addresses
 read as zero and ignore writes, without error. Registers are 32 bits wide.
 
 An access ends with ``apb_pslverr`` high, without effect, if the core is in
-reset when it starts or enters reset before it completes. While ``presetn`` is
+reset when it starts or enters reset before it completes. The core counts as
+in reset from the synchronized fall of ``rst_n`` until 64 ``clk`` cycles
+after its synchronized rise, so an access that starts in the first ``pclk``
+cycle after ``rst_n`` rises also ends with ``apb_pslverr``. While ``presetn`` is
 low, ``apb_pready`` is low and no access completes. An access whose
 ``apb_psel`` rises in the first ``pclk`` cycle after ``presetn`` rises is
 held with wait states until the synchronized reset has ended, and then
@@ -160,7 +166,8 @@ Address    Name             Type  Contents
 =========  ===============  ====  =====================================
 0x000      ``ID``           RO    0x48520100
 0x004      ``STATUS``       RO    [0] core ready (all layers initialized),
-                                  [1] road input open,
+                                  [1] every layer has closed the roads'
+                                  event (free slots not counted),
                                   [2] event bit of the roads' event,
                                   [13:8] busy slots (0 to 32)
 0x008      ``ROADS``        RO    roads accepted
@@ -188,14 +195,17 @@ too, is forwarded to the partition's configuration port.
 =====  ===================  ====  ======  ===============================
 Reg    Name                 Type  Reset   Contents
 =====  ===================  ====  ======  ===============================
-0x0    ``CONTROL``          RW    0x0004  [2:0] active walkers
-0x1    ``STATUS``           RO            [0] initialized, [1] buffer
-                                          being written, [2] buffer 0
+0x0    ``CONTROL``          RW    0x0004  [2:0] active walkers, read back
+                                          as written
+0x1    ``STATUS``           RO            [0] initialized, [1] index of
+                                          the buffer being written or
+                                          next to be written, [2] buffer 0
                                           closed, [3] buffer 1 closed,
                                           [4] current event overflowed,
                                           [11:8] walkers busy
-0x2    ``HIT_COUNT``        RO            [9:0] hits stored in the event
-                                          being written (0 to 512)
+0x2    ``HIT_COUNT``        RO            [9:0] hits of the event being
+                                          written (0 to 512), cleared when
+                                          the event closes
 0x3    ``OVERFLOW_EVENTS``  RO            events with dropped hits,
                                           saturating at 0xFFFF
 0x4    spare                RW    0x0000  reserved for the per-superstrip

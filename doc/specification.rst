@@ -145,8 +145,8 @@ Hit 512 or later in an event           Dropped. The layer's overflow flag is
 A list of more than 127 hits           The count saturates at 127 and the
                                        walk still returns every hit.
 A link that does not point to an       The walk stops with last and overflow
-older hit, or a walk of 512 hops       set, so a corrupt list cannot hold a
-                                       slot forever.
+older hit, or 512 hits read without    set, so a corrupt list cannot hold a
+reaching the head                      slot forever.
 All 32 slots busy                      ``road_ready`` is low until a
                                        completion is taken.
 Next buffer not yet released           ``hit_ready`` of that layer is low.
