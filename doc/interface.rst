@@ -117,7 +117,7 @@ When every layer has returned its whole list for a slot, a completion record
 with the road ID is sent in ``trk_done``. It comes in a later beat than every
 hit of that slot, never before or in the same beat. Its overflow bit is set
 if any layer had dropped hits of that event (the 513th hit or later), or if
-a list walk was stopped because a link did not point to an older hit or ran
+a list walk was stopped because a link did not point to an older hit or it had
 read 512 hits without reaching the head. The slot is free again once the
 completion has been taken.
 

@@ -160,11 +160,26 @@ module spine_merge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (alloc_valid) begin
-      slot_road[alloc_slot] <= alloc_road;
-      slot_event[alloc_slot] <= alloc_event;
+  // Store the road of each slot behind its own clock gate
+  for (genvar slot = 0; slot < 32; slot++) begin : g_slot
+    logic        gated_clk;
+    logic [19:0] road;
+    logic        road_event;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (alloc_valid && alloc_slot == 5'(slot)),
+      .test_enable (test_mode),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      road <= alloc_road;
+      road_event <= alloc_event;
     end
+
+    assign slot_road[slot] = road;
+    assign slot_event[slot] = road_event;
   end
 
   // Queue slots whose eight layers are done, lowest slot first
