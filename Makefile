@@ -18,12 +18,12 @@ all: hru-place
 bench:
 	$(SIGNOFF) run signoff/hru.toml --only lock,design,bench --out build/signoff/hru.bench
 
-# Run the mutants and the bench
+# Run the bench, coverage and the mutants
 mutants:
-	$(SIGNOFF) run signoff/hru.toml --only lock,design,bench,mutants --out build/signoff/hru.mutants
+	$(SIGNOFF) run signoff/hru.toml --only lock,design,bench,coverage,mutants --out build/signoff/hru.mutants
 
 # Run what CI runs, step by step, and count the steps
-CI_STEPS := bench hru_layer-ci hru-ci
+CI_STEPS := mutants hru_layer-ci hru-ci
 
 ci:
 	@passed=0; failed=0; \

@@ -1,0 +1,61 @@
+# Top flow settings
+
+# Floorplan
+# Two columns of 176.04 um partitions abut a 60.48 um spine, with 5.40 um to the side edges, so the die is
+# 423.36 um wide. Four rows at a pitch of 95.04 um (88.02 um partitions, 7.02 um channels), with 8.64 um below
+# the first row and above the last, make it 390.42 um high, 1446 rows of 0.27 um. Origins, the row pitch and the
+# spine width lie on the 8.64 um grid, the common multiple of the row height, the site and every routing pitch.
+set die_width 423.36
+set die_height 390.42
+set core_margin 0.54
+set site asap7sc7p5t
+set grid 8.64
+set spine_width 60.48
+set row_pitch 95.04
+set first_row 8.64
+set row_halo 2.16
+set max_channel 10.0
+
+# Sensor keep-out
+set sensor_size {28 36}
+set sensor_halo 4
+set sensor_height 0.4
+set sensor_layers {M1 M2 M3 M4 M5 M6 M7}
+
+# Ports
+set pin_layer M5
+set pin_tracks 2
+set pin_size {0.024 0.192}
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 10.8
+set mesh_width 1.6
+set mesh_pitch 8.64
+
+# Placement
+set place_density 0.6
+set max_fanout 24
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Scan
+set scan_enable scan_en
+set core_chains 7
+set core_first_chain 32
+set apb_chains 1
+set apb_first_chain 39
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Targets
+set slvt_limit 25.0
