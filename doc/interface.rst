@@ -386,6 +386,8 @@ were open at the reset, since their completions will never come. Words that
 a source had offered before the reset and not had accepted are not stored.
 
 ``presetn`` resets the APB side and the partition configuration registers.
+It must be held low for at least 3 ``pclk`` cycles, so that both sides of
+the crossing see it.
 The core keeps its traffic, and the walker count returns to its reset value.
 An APB access in flight at ``presetn`` is abandoned by both sides.
 

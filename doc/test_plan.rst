@@ -36,6 +36,12 @@ Stimulus comes from the bench's own generator, seeded by ``+seed``, so a run
 repeats exactly. Road IDs are unique within an event and may repeat between
 events.
 
+``rst_n``, ``presetn`` and the APB inputs are driven by module-level tasks,
+not from the class that holds the sequences. Verilator 5.046 does not
+re-evaluate the design's combinational logic when a class method writes a
+module variable, so these inputs would otherwise act one edge late. Keep
+that rule for any input whose effect must be seen before the next edge.
+
 Checks in every run
 -------------------
 
@@ -70,7 +76,9 @@ Checks in every run
    * - ``hit_ready``, ``road_ready`` and ``trk_valid`` are low at every edge
        with ``rst_n`` low
      - Resets
-   * - ``hit_ready`` stays low for at least 256 cycles after ``rst_n`` rises
+   * - ``hit_ready``, ``road_ready`` and ``trk_valid`` stay low for at least
+       320 cycles after ``rst_n`` rises (the stretch of 64 cycles, then 256
+       cycles of table initialization)
      - Resets
    * - ``apb_pready`` is low while ``presetn`` is low
      - APB
@@ -116,18 +124,27 @@ offer link words back to back.
      - ``rst_n`` alone, low for 300 cycles, while layers 0 to 3 have sent
        the end of event 3 and offer hits of event 4, layers 4 to 7 are in
        mid-event, and a road with a list of 150 hits is in flight. Hits, a
-       road and an APB write are offered in the first cycle after the reset.
+       road and an APB write are offered in the first cycle after the reset,
+       and a second write starts in the last ``pclk`` cycle that begins
+       within 60 cycles of the rise.
      - No handshake with ``rst_n`` low. An APB write and read during the
-       reset end with ``pslverr``. The walker count of 2 survives on every
-       layer. The words offered in the first cycle are stored. The APB write
-       there has an effect exactly when it ends without ``pslverr``.
+       reset, and both writes after it, end with ``pslverr`` and have no
+       effect. The walker count of 2 survives on every layer. The words
+       offered in the first cycle are stored.
      - Resets, review cases 7, 8 and 14
    * - ``apb_reset``
-     - ``presetn`` alone in mid-traffic, during an APB write to layer 3
-     - The write is abandoned, every layer's CONTROL returns to 4, a read
-       offered in the first ``pclk`` cycle after ``presetn`` rises completes
-       with 4, and traffic and counters go on
-     - Resets, review case 6
+     - ``presetn`` alone in mid-traffic, during an APB write to layer 3.
+       Then, with traffic running again, a write to layer 3 is timed, and
+       the same write is repeated with ``presetn`` low for 4.5 ns across
+       the ``pclk`` edge before its answer. The core side then leaves its
+       reset while the bus side still holds the request.
+     - Both writes are abandoned and have no effect. The slave still
+       answers the second one after the pulse (``apb_pready`` high outside
+       an access), which shows that the pulse met the acknowledge. Every
+       layer's CONTROL returns to 4, a read offered in the first ``pclk``
+       cycle after each reset completes with 4, and traffic and counters go
+       on.
+     - Resets, review case 6 (a request high when a reset ends)
    * - ``short_reset``
      - A 3-cycle ``rst_n`` pulse between two ``pclk`` edges, during an APB
        write to layer 1, with roads in flight
@@ -172,9 +189,15 @@ offer link words back to back.
      - 10 events. Even events put one hit in every table word (256 hits a
        layer), odd events 2 to 8 hits a layer, and every hit is read by a
        road. Each even event waits in the link buffers for the release of
-       its table, so the writer starts at the release.
+       its table, so the writer starts at the release. Then 12 events
+       without roads are closed on every layer in the same cycle, and each
+       closing word is sent 80 to 85 cycles after the close, one cycle
+       later every second event, while every layer writes the next event.
      - Every hit is read back, including the first hits written after each
-       buffer release, whichever word a scrub held at that moment
+       buffer release, whichever word a scrub held at that moment. After
+       each release of the second part, every layer's STATUS shows the next
+       event's buffer in use and neither buffer closed, so a release that
+       met a scrub has taken effect.
      - Review case 5
    * - ``apb``
      - Every spine register, all 16 addresses of every partition window,
@@ -183,8 +206,11 @@ offer link words back to back.
      - ID at all four byte offsets, reset values, read-only and spare
        registers ignore writes and read zero, no ``pslverr``, HIT_COUNT in
        mid-event, STATUS with the road input open, the counters and their
-       clear. One walker (and 0) takes at least 180 cycles for the 96 hits,
-       two take at most 3/4 of that, and 4 and 7 no more than two.
+       clear. Each walker count reads back as written. In mid-walk, STATUS
+       shows one busy walker at counts 1 and 0, one or two at count 2, and
+       at most four at 4 and 7, and none after the walk. One walker (and 0)
+       takes at least 180 cycles for the 96 hits, two take at most 3/4 of
+       that, and 4 and 7 no more than two.
      - APB and registers
    * - ``random``
      - 24 random events (0 to 16 lists a layer of 1 to 6 or 1 to 40 hits, 0
@@ -221,7 +247,7 @@ run.
    * - No forwarding, or forwarding by superstrip
      - ``tags``, event 0
    * - Release during a scrub
-     - ``scrub``
+     - ``scrub``, the releases at six offsets from the close of each buffer
    * - Too small a scrub quota, no quota, or a use that takes the dead code
      - ``tags``, reads 127 and 254 uses after the write
 
@@ -270,9 +296,10 @@ Open points
 -----------
 
 The bench cannot see inside the unit, so some cases are reached by timing
-and not forced. Whether the scrubber is busy at a buffer release in
-``scrub`` depends on the traffic, and the bench varies the event sizes to
-land releases at different points. The slot that a road takes is predicted
+and not forced. In the first part of ``scrub``, whether the scrubber is busy
+at a buffer release depends on the traffic. The second part steps the
+release through six successive cycles, which covers every phase of a scrub
+that takes at least three cycles. The slot that a road takes is predicted
 only in ``latency``, so elsewhere a hit on a wrong slot is found through the
 lists of the completion that collects it.
 
@@ -280,6 +307,46 @@ The link buffer accepts words of the next event before its table buffer is
 free, so the bench does not check when a layer starts the next event. It
 checks only that the words are stored in the right event.
 
-The outcome of an APB access that starts in the first ``pclk`` cycle after
-``rst_n`` rises is not stated in the interface description. ``core_reset``
-accepts either outcome as long as ``pslverr`` and the effect agree.
+The ``presetn`` pulse in ``apb_reset`` is timed from a write measured just
+before it. If the slave's answer moves by a ``pclk`` cycle, the pulse misses
+the acknowledge, and the run fails with a message that says so, rather than
+passing without the case.
+
+The walker count above the number built (6) is read back, but four lists
+cannot show more than four busy walkers, so the cap itself is not checked.
+
+Weaknesses
+----------
+
+In this design, a release that does not wait for the scrub in flight is
+not seen at the ports. The writer rewrites all four lanes of a table word,
+so a scrub write that lands between its read and its write is overwritten,
+and a scrub write never comes after the writer's first write to that table.
+The bench instead checks that a released buffer stops reading as closed,
+which finds a release that waits for a scrub that never comes.
+
+Two mutants of the RTL survive the mutant check. Neither changes any output
+of ``hru`` that the interface description defines, so no run of this bench
+can catch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Reason it survives
+   * - Bit 3 of the pending slot in ``layer_dispatch`` inverted in cycles
+       without a lookup
+     - The pending slot is loaded at every lookup and is used only in the
+       next cycle, by the walker load or the empty-list token. Between
+       lookups it reaches only the token slot while the token is not
+       valid, and the spine reads a token slot only with its valid bit.
+   * - Read data of ``layer_cfg`` captured after a read in every cycle
+       without an access, instead of in the access cycle
+     - The read value appears one cycle later, in the third cycle after
+       ``cfg_valid``, which is still inside the partition port's timing,
+       and the spine takes it exactly once, in that cycle. The APB read
+       then returns the register one cycle later, and a register that
+       changes in that one cycle can read either way, since no document
+       fixes the sampling cycle. A bench of ``hru_layer`` on its own
+       could see that ``cfg_read_data`` is not held until the next access.

@@ -9,6 +9,7 @@ module hru_tb;
 
   localparam int ERROR_LIMIT = 10;
   localparam int IDLE_LIMIT = 8000;
+  localparam int STRETCH_CYCLES = 64;
   localparam int INIT_CYCLES = 256;
   localparam int APB_WAIT_LIMIT = 400;
   localparam logic [31:0] ID_VALUE = 32'h48520100;
@@ -44,6 +45,8 @@ module hru_tb;
   logic presetn_next = 1'b0;
   event reset_now;
   event reset_at_edge;
+  logic [46:0] apb_next = '0;
+  event apb_at_edge;
 
   logic [7:0]   hit_valid = '0;
   logic [7:0]   hit_ready;
@@ -124,6 +127,7 @@ module hru_tb;
   link_word_t link_current[LAYERS];
   bit link_offering[LAYERS];
   longint link_last_accept[LAYERS];
+  longint link_eoe_cycle[LAYERS];
   int link_gap_percent = 0;
   int link_spacing = 1;
 
@@ -161,7 +165,9 @@ module hru_tb;
   // Reset tracking
   bit core_in_reset = 1;
   longint reset_release_cycle = 0;
+  realtime reset_release_time = 0;
   bit reset_seen = 0;
+  bit early_ready = 0;
 
   // Latency measurement
   bit latency_armed = 0;
@@ -179,6 +185,10 @@ module hru_tb;
   bit side_done = 0;
   bit side_error = 0;
   bit side_abandoned = 0;
+
+  // APB timing
+  int apb_wait_states = 0;
+  int stray_answers = 0;
 
   // Lane 0 activity for the walker count runs
   longint lane0_first = -1;
@@ -312,6 +322,18 @@ module hru_tb;
     -> reset_at_edge;
   endtask
 
+  // Drive the APB inputs the same way. Written from the class, apb_psel and apb_penable would reach the
+  // slave's access decode one pclk edge late.
+  always @(apb_at_edge) begin
+    {apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata} <= apb_next;
+  end
+
+  task automatic drive_apb(input logic select, input logic enable, input logic write, input logic [11:0] address,
+                           input logic [31:0] data);
+    apb_next = {select, enable, write, address, data};
+    -> apb_at_edge;
+  endtask
+
   class hru_bench;
 
     // Clear the core side at a core reset
@@ -370,6 +392,8 @@ module hru_tb;
     // Take one hit link word
     function void take_link(int layer, link_word_t word);
       link_last_accept[layer] = cycle;
+      if (word.eoe)
+        link_eoe_cycle[layer] = cycle;
       model.link_word(layer, word.eoe, word.data);
     endfunction
 
@@ -665,13 +689,9 @@ module hru_tb;
       read_data = '0;
       if (!now)
         @(posedge pclk);
-      apb_psel <= 1'b1;
-      apb_penable <= 1'b0;
-      apb_pwrite <= write;
-      apb_paddr <= address;
-      apb_pwdata <= data;
+      drive_apb(1'b1, 1'b0, write, address, data);
       @(posedge pclk);
-      apb_penable <= 1'b1;
+      drive_apb(1'b1, 1'b1, write, address, data);
       forever begin
         @(posedge pclk);
         if (!presetn) begin
@@ -690,8 +710,8 @@ module hru_tb;
           break;
         end
       end
-      apb_psel <= 1'b0;
-      apb_penable <= 1'b0;
+      drive_apb(1'b0, 1'b0, write, address, data);
+      apb_wait_states = waits;
       last_activity = cycle;
     endtask
 
@@ -713,12 +733,12 @@ module hru_tb;
     endtask
 
     // Start a write that runs on while the sequence goes on
-    task start_side_write(input logic [11:0] address, input logic [31:0] data);
+    task start_side_write(input logic [11:0] address, input logic [31:0] data, input bit now = 0);
       side_done = 0;
       fork
         begin
           logic [31:0] unused;
-          apb_access(1, address, data, unused, side_error, side_abandoned);
+          apb_access(1, address, data, unused, side_error, side_abandoned, now);
           side_done = 1;
         end
       join_none
@@ -884,8 +904,6 @@ module hru_tb;
       logic [31:0] ignored;
       bit error;
       bit abandoned;
-      bit late_error;
-      bit late_abandoned;
 
       for (int layer = 0; layer < LAYERS; layer++)
         apb_write(layer_address(layer, LAYER_CONTROL), 32'd2);
@@ -935,20 +953,27 @@ module hru_tb;
         fail($sformatf("APB read during the core reset ended with pslverr %0d, abandoned %0d", error, abandoned));
       wait_cycles(300);
 
-      // Release the reset and access the APB side in the first pclk cycle after it
+      // Release the reset and write in the first pclk cycle after it
       #(period_ns * 0.23);
       drive_rst_n(1'b1);
       @(posedge pclk);
-      apb_access(1, layer_address(6, LAYER_CONTROL), 32'd3, ignored, late_error, late_abandoned, 1);
-      if (late_abandoned)
-        fail("APB write right after the core reset did not end");
-      note($sformatf("APB write in the first pclk cycle after the core reset ended with pslverr %0d", late_error));
+      apb_access(1, layer_address(6, LAYER_CONTROL), 32'd3, ignored, error, abandoned, 1);
+      if (!error || abandoned)
+        fail($sformatf("APB write in the first pclk cycle after the core reset ended with pslverr %0d, abandoned %0d",
+                       error, abandoned));
+
+      // Write again in the last pclk cycle that starts within 60 cycles of the rise, still inside the stretch
+      while ($realtime + 10.0 <= reset_release_time + 60.0 * period_ns)
+        @(posedge pclk);
+      note($sformatf("APB write %0.1f cycles after rst_n rose", ($realtime - reset_release_time) / period_ns));
+      apb_access(1, layer_address(7, LAYER_CONTROL), 32'd3, ignored, error, abandoned, 1);
+      if (!error || abandoned)
+        fail($sformatf("APB write inside the reset stretch ended with pslverr %0d, abandoned %0d", error, abandoned));
       wait_ready("core reset");
 
-      // Check the walker counts survived
+      // Check the walker counts survived and the failed writes left nothing
       for (int layer = 0; layer < LAYERS; layer++)
-        apb_expect(layer_address(layer, LAYER_CONTROL), (layer == 6 && !late_error) ? 32'd3 : 32'd2,
-                   $sformatf("layer %0d CONTROL after the core reset", layer));
+        apb_expect(layer_address(layer, LAYER_CONTROL), 32'd2, $sformatf("layer %0d CONTROL after the core reset", layer));
       wait_drained("restart");
       check_counters();
     endtask
@@ -957,6 +982,8 @@ module hru_tb;
       logic [31:0] data;
       bit error;
       bit abandoned;
+      int answer_edge;
+      int answers_before;
 
       set_walkers(2);
       ready_mode = READY_RANDOM;
@@ -973,8 +1000,7 @@ module hru_tb;
       #3.3;
       note($sformatf("presetn falls with %0d roads in flight", busy_slots));
       drive_presetn(1'b0);
-      apb_psel <= 1'b0;
-      apb_penable <= 1'b0;
+      drive_apb(1'b0, 1'b0, 1'b1, layer_address(3, LAYER_CONTROL), 32'd5);
       wait (side_done);
       if (!side_abandoned)
         fail("the write in flight at presetn was not abandoned");
@@ -988,6 +1014,39 @@ module hru_tb;
         fail($sformatf("read right after presetn: data %08h, pslverr %0d, abandoned %0d", data, error, abandoned));
       for (int layer = 0; layer < LAYERS; layer++)
         apb_expect(layer_address(layer, LAYER_CONTROL), 32'd4, $sformatf("layer %0d CONTROL after presetn", layer));
+
+      // Time a write to layer 3 to find the pclk edge before its answer, with traffic running again
+      for (int index = 0; index < 4; index++)
+        queue_random_event(10, 1, 4, 16, 10);
+      apb_write(layer_address(3, LAYER_CONTROL), 32'd2);
+      answer_edge = apb_wait_states;
+      if (answer_edge < 2)
+        fail($sformatf("a write took only %0d wait states", answer_edge));
+      answers_before = stray_answers;
+
+      // Repeat the write with presetn low across that edge alone. The core side leaves its reset while the bus
+      // side still holds the request, and must ignore it until it falls.
+      @(posedge pclk);
+      start_side_write(layer_address(3, LAYER_CONTROL), 32'd6, 1);
+      #(10.0 * answer_edge - 4.0);
+      note($sformatf("presetn pulse of 4.5 ns across wait state %0d of a write to layer 3, %0d roads in flight",
+                     answer_edge, busy_slots));
+      drive_presetn(1'b0);
+      #4.5;
+      drive_presetn(1'b1);
+      wait (side_done);
+      if (!side_abandoned)
+        fail("the write across the presetn pulse was not abandoned");
+
+      // Read the register in the first pclk cycle after the pulse
+      @(posedge pclk);
+      apb_access(0, layer_address(3, LAYER_CONTROL), 32'd0, data, error, abandoned, 1);
+      if (error || abandoned || data !== 32'd4)
+        fail($sformatf("read after the presetn pulse: data %08h, pslverr %0d, abandoned %0d", data, error, abandoned));
+      if (stray_answers == answers_before)
+        fail("apb_pready did not rise outside an access after the pulse, so the pulse missed the acknowledge");
+      for (int layer = 0; layer < LAYERS; layer++)
+        apb_expect(layer_address(layer, LAYER_CONTROL), 32'd4, $sformatf("layer %0d CONTROL after the presetn pulse", layer));
       wait_drained("traffic across presetn");
       check_counters();
     endtask
@@ -1299,12 +1358,73 @@ module hru_tb;
       note($sformatf("%0d events queued, every table word hit in even events, every hit read back", events));
       wait_drained("scrub");
       check_counters();
+      release_sweep(12);
+      check_counters();
+    endtask
+
+    // Release each table at six successive offsets from its close, while the scrubber works on it and every
+    // layer writes the next event into the other table. A released table must no longer read as closed.
+    task release_sweep(int trials);
+      int first = model.road_event;
+
+      ready_mode = READY_ALWAYS;
+      plan_clear();
+      for (int layer = 0; layer < LAYERS; layer++)
+        plan_random_lists(layer, 3, 1, 2);
+      plan_queue(8'hFF, 0, 0);
+
+      for (int trial = 0; trial < trials; trial++) begin
+        int index = first + trial;
+        longint closed_cycle = 0;
+        logic [31:0] expected;
+
+        // Close the event on every layer at once and start the next one
+        for (int layer = 0; layer < LAYERS; layer++)
+          wait_link_idle(layer);
+        wait_cycles(20);
+        for (int layer = 0; layer < LAYERS; layer++)
+          queue_eoe(layer);
+        plan_clear();
+        for (int layer = 0; layer < LAYERS; layer++)
+          plan_random_lists(layer, 3, 1, 2);
+        plan_queue(8'hFF, 0, 0);
+        wait_layers_closed(index);
+        foreach (link_eoe_cycle[layer])
+          if (link_eoe_cycle[layer] > closed_cycle)
+            closed_cycle = link_eoe_cycle[layer];
+
+        // Send the closing word, and so the release, at this trial's offset
+        while (cycle < closed_cycle + 80 + trial / 2)
+          @(posedge clk);
+        queue_closing();
+        while (!event_end_cycle.exists(index))
+          @(posedge clk);
+        wait_cycles(20);
+
+        // Check that only the next event's table is in use and neither table is closed
+        expected = 32'h1 | 32'((index + 1) % 2) << 1;
+        for (int layer = 0; layer < LAYERS; layer++)
+          apb_expect(layer_address(layer, LAYER_STATUS), expected,
+                     $sformatf("layer %0d STATUS after the release of event %0d", layer, index), 32'h0F1F);
+        note($sformatf("event %0d ended %0d cycles after its close, buffer %0d free on every layer",
+                       index, event_end_cycle[index] - closed_cycle, index % 2));
+      end
+
+      // Close the last event and drain
+      for (int layer = 0; layer < LAYERS; layer++)
+        queue_eoe(layer);
+      queue_closing();
+      wait_drained("release sweep");
     endtask
 
     // Measure the lane 0 span of four lists of 24 at a walker count
     task measure_walkers(int count, output longint span);
       int superstrips[LAYERS];
+      int busy_limit = count < 1 ? 1 : count > 4 ? 4 : count;
+      logic [31:0] status;
+
       apb_write(layer_address(0, LAYER_CONTROL), 32'(count));
+      apb_expect(layer_address(0, LAYER_CONTROL), 32'(count), "layer 0 CONTROL read back");
       plan_clear();
       plan_random_lists(0, 4, 24, 24);
       plan_queue(8'h00, 0, 0);
@@ -1321,11 +1441,22 @@ module hru_tb;
       foreach (plan_roads[position])
         road_queue.push_back(plan_roads[position]);
       queue_closing();
+
+      // Count the busy walkers in mid-walk. Four lists can keep at most four busy.
+      while (lane0_first < 0)
+        @(posedge clk);
+      apb_read(layer_address(0, LAYER_STATUS), status);
+      if (status[11:8] < 1 || status[11:8] > busy_limit)
+        fail($sformatf("walker count %0d: layer 0 STATUS shows %0d walkers busy, expected 1 to %0d",
+                       count, status[11:8], busy_limit));
+
       wait_drained($sformatf("walker count %0d", count));
+      apb_expect(layer_address(0, LAYER_STATUS), 32'h0, "layer 0 walkers busy after the walk", 32'h0F00);
       span = lane0_last - lane0_first + 1;
       if (lane0_hits != 96)
         fail($sformatf("lane 0 gave %0d hits, expected 96", lane0_hits));
-      note($sformatf("walker count %0d: 96 hits on lane 0 in %0d cycles", count, span));
+      note($sformatf("walker count %0d: %0d walkers busy in mid-walk, 96 hits on lane 0 in %0d cycles",
+                     count, status[11:8], span));
     endtask
 
     task run_apb();
@@ -1498,12 +1629,18 @@ module hru_tb;
       if (core_in_reset) begin
         core_in_reset = 0;
         reset_release_cycle = cycle;
+        reset_release_time = $realtime;
         reset_seen = 1;
+        early_ready = 0;
       end
 
-      // Check the table initialization time
-      if (reset_seen && hit_ready != 0 && cycle - reset_release_cycle < INIT_CYCLES)
-        fail($sformatf("hit_ready %02h only %0d cycles after rst_n rose", hit_ready, cycle - reset_release_cycle));
+      // Check the reset stretch and the table initialization time
+      if (reset_seen && !early_ready && (hit_ready != 0 || road_ready || trk_valid)
+          && cycle - reset_release_cycle < STRETCH_CYCLES + INIT_CYCLES) begin
+        fail($sformatf("hit_ready %02h, road_ready %0d, trk_valid %0d only %0d cycles after rst_n rose",
+                       hit_ready, road_ready, trk_valid, cycle - reset_release_cycle));
+        early_ready = 1;
+      end
 
       // Take the road first, so that its check sees only closes from earlier edges
       if (road_offering && road_ready) begin
@@ -1596,6 +1733,8 @@ module hru_tb;
   always @(posedge pclk) begin
     if (!presetn && apb_pready)
       fail("apb_pready high with presetn low");
+    if (apb_pready && !(apb_psel && apb_penable))
+      stray_answers++;
   end
 
   initial begin : main
