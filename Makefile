@@ -6,7 +6,7 @@ SHELL := /bin/bash
 NUM_CORES ?= 8
 SIGNOFF ?= signoff
 
-.PHONY: all bench mutants ci ci-report signoff clean
+.PHONY: all bench mutants ci signoff pictures clean
 
 all: hru-place
 
@@ -40,3 +40,14 @@ ci:
 
 clean:
 	rm -rf build/hru build/hru_layer build/signoff build/model
+
+# Draw the layout pictures kept under runs/images
+PICTURE = PICTURE_ODB=$(1) PICTURE_PNG=$(2) PICTURE_RESOLUTION=$(3) xvfb-run -a openroad -gui -no_splash -no_init scripts/layout_picture.tcl
+
+pictures:
+	mkdir -p runs/images build/pictures
+	$(call PICTURE,build/hru_layer/4_stitch.odb,$(CURDIR)/build/pictures/hru_layer_placed.png,0.1)
+	$(call PICTURE,build/hru/4_stitch.odb,$(CURDIR)/build/pictures/hru_placed.png,0.25)
+	convert build/pictures/hru_layer_placed.png -resize 1000x runs/images/hru_layer_placed.png
+	convert build/pictures/hru_placed.png -resize 800x runs/images/hru_placed.png
+	convert build/pictures/hru_placed.png -resize 360x runs/images/hru_placed_small.png

@@ -148,8 +148,16 @@ unmapped address is carried over a request/acknowledge crossing to ``clk``
 and takes about 8 ``pclk`` cycles, with wait states. Unmapped addresses
 read as zero and ignore writes, without error. Registers are 32 bits wide.
 
-An access ends with ``apb_pslverr`` high, without effect, if the core is in
-reset when it starts or enters reset before it completes. The core counts as
+An access starts when ``apb_psel`` and ``apb_penable`` are both high. The
+core side answers when the request reaches it, and a write takes effect only
+when the ``pclk`` side ends the access without error, so an access that ends
+with ``apb_pslverr`` never has an effect. An access ends with
+``apb_pslverr`` high, without effect, if the core is in reset when it starts
+or enters reset before the ``pclk`` side has seen the answer. A core reset
+whose ``rst_n`` falls in about the last 3 ``pclk`` cycles of an access is not
+seen by it. That access completes normally, and a write to a partition
+register takes effect, since the configuration is kept across a core
+reset. The core counts as
 in reset from the synchronized fall of ``rst_n`` until 64 ``clk`` cycles
 after its synchronized rise, so an access that starts in the first ``pclk``
 cycle after ``rst_n`` rises also ends with ``apb_pslverr``. While ``presetn`` is
@@ -282,7 +290,7 @@ Credit margin on the partition links
 ``link_ready`` and ``resp_ready`` are registered at the receiver and
 captured in a register at the sender, so the sender sees them late. The
 receiver keeps ``ready`` low while fewer than 8 entries are free. The sender
-sends only in a cycle in which its captured copy is high. At most 4 words
+sends only in a cycle in which its captured copy is high. At most 5 words
 can arrive after the receiver has dropped ready, so the margin of 8 entries
 is never used up.
 

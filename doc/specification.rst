@@ -98,7 +98,9 @@ Output and completion
 The spine keeps a 16-entry buffer for each lane and one output register for
 all lanes and the completion field, under one valid/ready pair. A layer
 counts as done for a slot when its last hit enters the output register, or
-when its empty-list token arrives. Once all eight layers are done, the
+when its empty-list token arrives. The spine registers the done report one
+cycle after the hit has entered the output register, which keeps
+``trk_ready`` out of the slot table's logic. Once all eight layers are done, the
 completion record (road ID, event bit, slot, overflow) is queued and goes out
 in a later beat. The slot is free again once the fitter has taken it.
 

@@ -46,7 +46,7 @@ module reset_sync (
     end
   end
 
-  // Pipeline to the spine and every partition
+  // Pipe the reset to the spine and every partition
   always_ff @(posedge clk) begin
     core_stage <= stretch_done;
     core_rst_n <= core_stage;

@@ -75,8 +75,8 @@ module spine_apb (
   logic             armed;
   logic             start;
   logic             finish;
-  logic             read_issue;
-  logic             write_issue;
+  logic             read_launch;
+  logic             write_launch;
   logic             acknowledge;
   logic [31:0]      answer_data;
   logic             answer_error;
@@ -212,8 +212,8 @@ module spine_apb (
 
   // Read when the request rises, and write only when it falls with commit
   // set, so that an access that ends with an error never takes effect
-  assign read_issue = start && core_quiet && window && !hold_write;
-  assign write_issue = finish && commit && hold_write;
+  assign read_launch = start && core_quiet && window && !hold_write;
+  assign write_launch = finish && commit && hold_write;
 
   // Run the core side. It is reset by presetn only, so that its acknowledge
   // survives a core reset that begins after the access was answered.
@@ -228,7 +228,7 @@ module spine_apb (
         CORE_IDLE: begin
           if (start) begin
             answer_error <= !core_quiet;
-            if (read_issue) begin
+            if (read_launch) begin
               wait_count <= READ_WAIT;
               core_state <= CORE_READ;
             end else begin
@@ -269,24 +269,24 @@ module spine_apb (
     if (!cfg_rst_n)
       counter_clear <= 1'b0;
     else
-      counter_clear <= write_issue && hold_address == CONTROL_ADDRESS && hold_data[0];
+      counter_clear <= write_launch && hold_address == CONTROL_ADDRESS && hold_data[0];
   end
 
   // Drive the configuration port of each layer
   for (genvar index = 0; index < 8; index++) begin : g_port
-    logic issue;
+    logic launch;
 
-    assign issue = (read_issue || write_issue) && window && layer == 3'(index);
+    assign launch = (read_launch || write_launch) && window && layer == 3'(index);
 
     always_ff @(posedge clk) begin
       if (!cfg_rst_n)
         cfg_valid[index] <= 1'b0;
       else
-        cfg_valid[index] <= issue;
+        cfg_valid[index] <= launch;
     end
 
     always_ff @(posedge clk) begin
-      if (issue) begin
+      if (launch) begin
         cfg_write[index] <= hold_write;
         cfg_address[4*index +: 4] <= hold_address[5:2];
         cfg_write_data[16*index +: 16] <= hold_data;

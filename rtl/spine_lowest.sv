@@ -9,26 +9,27 @@ module spine_lowest #(
   output logic [INDEX-1:0] index
 );
 
-  logic [INDEX:0][WIDTH-1:0]            level_found;
-  logic [INDEX:0][WIDTH-1:0][INDEX-1:0] level_index;
-
   // Merge pairs level by level, so the depth grows with the log of the width
-  always_comb begin
-    level_found = '0;
-    level_index = '0;
-    level_found[0] = request;
-    for (int level = 1; level <= INDEX; level++) begin
-      for (int pair = 0; pair < (WIDTH >> level); pair++) begin
-        level_found[level][pair] = level_found[level-1][2*pair] || level_found[level-1][2*pair+1];
-        if (level_found[level-1][2*pair])
-          level_index[level][pair] = level_index[level-1][2*pair];
-        else
-          level_index[level][pair] = level_index[level-1][2*pair+1] | INDEX'(1 << (level - 1));
+  for (genvar level = 0; level <= INDEX; level++) begin : g_level
+    logic [(WIDTH >> level)-1:0]            any;
+    logic [(WIDTH >> level)-1:0][INDEX-1:0] position;
+
+    if (level == 0) begin : g_leaf
+      assign any = request;
+
+      for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_bit
+        assign position[bit_index] = INDEX'(bit_index);
+      end
+    end else begin : g_pair
+      for (genvar pair = 0; pair < (WIDTH >> level); pair++) begin : g_node
+        assign any[pair] = g_level[level-1].any[2*pair] || g_level[level-1].any[2*pair+1];
+        assign position[pair] = g_level[level-1].any[2*pair] ? g_level[level-1].position[2*pair]
+                                                             : g_level[level-1].position[2*pair+1];
       end
     end
   end
 
-  assign found = level_found[INDEX][0];
-  assign index = level_index[INDEX][0];
+  assign found = g_level[INDEX].any[0];
+  assign index = g_level[INDEX].position[0];
 
 endmodule

@@ -61,10 +61,6 @@ module spine_merge (
   logic [31:0][19:0]    slot_road;
   logic [31:0]          slot_event;
   logic [31:0]          slot_overflow;
-  logic [31:0][7:0]     slot_done;
-  logic [31:0]          slot_queued;
-  logic [31:0][7:0]     done_set;
-  logic [31:0]          overflow_set;
   logic [31:0]          complete;
   logic                 complete_found;
   logic [4:0]           complete_slot;
@@ -90,7 +86,7 @@ module spine_merge (
   assign taken = trk_valid && trk_ready;
   assign load = !output_valid || taken;
 
-  // Lanes, one per layer
+  // Build one lane per layer
   for (genvar layer = 0; layer < 8; layer++) begin : g_lane
     spine_lane u_lane (
       .clk                 (clk),
@@ -121,54 +117,45 @@ module spine_merge (
     assign trk_lane[28*layer +: 28] = {lane_valid[layer], lane_slot[layer], lane_hit[layer]};
   end
 
-  // Decode the done reports of every layer
-  always_comb begin
-    done_set = '0;
-    overflow_set = '0;
-    for (int slot = 0; slot < 32; slot++) begin
-      for (int layer = 0; layer < 8; layer++) begin
-        if (hit_done[layer] && hit_done_slot[layer] == 5'(slot)) begin
-          done_set[slot][layer] = 1'b1;
-          overflow_set[slot] = overflow_set[slot] || hit_done_overflow[layer];
-        end
-        if (token_done[layer] && token_done_slot[layer] == 5'(slot)) begin
-          done_set[slot][layer] = 1'b1;
-          overflow_set[slot] = overflow_set[slot] || token_done_overflow[layer];
-        end
-      end
-    end
-  end
-
-  // Keep the slot table
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_done <= '0;
-      slot_queued <= '0;
-      slot_overflow <= '0;
-    end else begin
-      for (int slot = 0; slot < 32; slot++) begin
-        if (alloc_valid && alloc_slot == 5'(slot)) begin
-          slot_done[slot] <= '0;
-          slot_queued[slot] <= 1'b0;
-          slot_overflow[slot] <= 1'b0;
-        end else begin
-          slot_done[slot] <= slot_done[slot] | done_set[slot];
-          slot_queued[slot] <= slot_queued[slot] || (complete_found && complete_slot == 5'(slot));
-          slot_overflow[slot] <= slot_overflow[slot] || overflow_set[slot];
-        end
-      end
-    end
-  end
-
-  // Store the road of each slot behind its own clock gate
+  // Keep one slot table entry per slot
   for (genvar slot = 0; slot < 32; slot++) begin : g_slot
+    logic        allocate;
+    logic [7:0]  hit_match;
+    logic [7:0]  token_match;
+    logic [7:0]  done;
+    logic        queued;
+    logic        overflow;
     logic        gated_clk;
     logic [19:0] road;
     logic        road_event;
 
+    assign allocate = alloc_valid && alloc_slot == 5'(slot);
+
+    // Match the done reports of every layer
+    for (genvar layer = 0; layer < 8; layer++) begin : g_layer
+      assign hit_match[layer] = hit_done[layer] && hit_done_slot[layer] == 5'(slot);
+      assign token_match[layer] = token_done[layer] && token_done_slot[layer] == 5'(slot);
+    end
+
+    // Collect done bits and overflow until the slot is allocated again
+    always_ff @(posedge clk) begin
+      if (!rst_n || allocate) begin
+        done <= '0;
+        queued <= 1'b0;
+        overflow <= 1'b0;
+      end else begin
+        done <= done | hit_match | token_match;
+        queued <= queued || (complete_found && complete_slot == 5'(slot));
+        overflow <= overflow || |(hit_match & hit_done_overflow) || |(token_match & token_done_overflow);
+      end
+    end
+
+    assign complete[slot] = &done && !queued;
+
+    // Store the road behind its own clock gate
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (alloc_valid && alloc_slot == 5'(slot)),
+      .enable      (allocate),
       .test_enable (test_mode),
       .gated_clk   (gated_clk)
     );
@@ -180,13 +167,10 @@ module spine_merge (
 
     assign slot_road[slot] = road;
     assign slot_event[slot] = road_event;
+    assign slot_overflow[slot] = overflow;
   end
 
   // Queue slots whose eight layers are done, lowest slot first
-  for (genvar slot = 0; slot < 32; slot++) begin : g_complete
-    assign complete[slot] = &slot_done[slot] && !slot_queued[slot];
-  end
-
   spine_lowest #(
     .WIDTH (32)
   ) u_complete (

@@ -118,18 +118,12 @@ module spine_road (
   // Collect closes per buffer. The mask of a buffer is cleared when the
   // closing word of its event is accepted, not at release, because the mask
   // of an unreleased event would otherwise open the road input for event e+2.
-  always_comb begin
-    for (int buffer = 0; buffer < 2; buffer++) begin
-      for (int layer = 0; layer < 8; layer++) begin
-        close_set[buffer][layer] = close_valid[layer] && close_buffer[layer] == 1'(buffer);
-        if (close_set[buffer][layer])
-          close_mask_next[buffer][layer] = 1'b1;
-        else if (accept_closing && road_event == 1'(buffer))
-          close_mask_next[buffer][layer] = 1'b0;
-        else
-          close_mask_next[buffer][layer] = close_mask[buffer][layer];
-      end
-    end
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_mask
+    logic clear;
+
+    assign close_set[buffer] = close_valid & ~(close_buffer ^ {8{1'(buffer)}});
+    assign clear = accept_closing && road_event == 1'(buffer);
+    assign close_mask_next[buffer] = close_set[buffer] | (clear ? 8'd0 : close_mask[buffer]);
   end
 
   always_ff @(posedge clk) begin
@@ -216,10 +210,10 @@ module spine_road (
     end
   end
 
-  // Keep the ready register. The word accepted in this cycle still needs a
-  // slot in the next one, so a road leaves room for one more only if two
-  // slots are free. The closing word needs a free slot too, although it
-  // takes none, because the word is not decoded before it is accepted.
+  // Keep the ready register. A road taken in this cycle still needs its
+  // slot in the next one, so ready stays high after it only if two slots are
+  // free. The closing word also waits for a free slot, because ready is set
+  // before the next word is seen.
   assign slot_room = busy_count_next < 6'd32;
   assign slot_room_after_road = busy_count_next < 6'd31;
   assign open_same = &(close_mask[road_event] | close_set[road_event]);

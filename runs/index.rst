@@ -1,0 +1,50 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Physical runs
+are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 35 ps setup
+uncertainty and the SRAMs' 10% derate, and with ideal clocks, since no clock
+tree is built yet. Slack figures marked "flow view" leave ``scan_en`` and
+``scan_mode`` free, as the flow does so that repair sees the shift paths.
+The "sign-off view" holds them by case analysis, as the sign-off modes do.
+
+Run table
+---------
+
+=====  ==========================  ==========  ========  ======  =========  ========  =====  ===============
+Run    Level and stage reached     WNS (ps)    TNS (ps)  Hold    Overflow   DRC       Util   Cell area
+                                                         (ps)                                (um2)
+=====  ==========================  ==========  ========  ======  =========  ========  =====  ===============
+L1     partition, stitched         +55.9 flow  0         +11.4   not run    not run   39.7%  1,699
+       placement, 4 walkers        +103.3
+                                   sign-off
+L2     partition, stitched         +56.4 flow  0         +11.5   0 (trial   not run   40.9%  1,864
+       placement, 6 walkers        +136.3                        global
+                                   sign-off                      route)
+T1     top, placement              -2,955      -5,910    +40.3   not run    not run   n/a    spine 4,130
+T2     top, stitched placement     +1.1        0         +32.8   0          not run   n/a    spine 4,632
+=====  ==========================  ==========  ========  ======  =========  ========  =====  ===============
+
+Function runs
+-------------
+
+=====  ===========================================  =================================
+Run    Command                                      Result
+=====  ===========================================  =================================
+B1     ``signoff run signoff/hru.toml --only        12 of 12 runs pass;
+       lock,design,bench``                          ``hits_per_cycle`` 6.307,
+                                                    ``road_latency_cycles`` 10
+M1     ``make mutants`` (bench, coverage,           lines 99.7%, branches 99.7%,
+       mutants)                                     mutants 29 of 30 and 19 of 20
+=====  ===========================================  =================================
+
+Records
+-------
+
+* Cell counts and the walker count: ``walkers.rst`` (runs L1 and L2)
+* Partition placement: ``hru_layer_placement.rst`` (runs L1 and L2)
+* Top placement: ``hru_placement.rst`` (runs T1 and T2)
+* Bench and mutants: ``bench.rst`` (runs B1 and M1)
+
+The pictures in ``images/`` are drawn by ``make pictures``
+(``scripts/layout_picture.tcl``) from the databases of runs L2 and T2.

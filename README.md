@@ -1,0 +1,77 @@
+# Serles-HRU
+
+Serles-HRU is the hit organizer and retrieval unit of a pattern-bank
+track-trigger ASIC. It stores the hits of eight detector layers as linked
+lists, one for each superstrip, and returns every stored hit of a road's
+eight superstrips to the track fitter. It is built in ASAP7 at 900 MHz as
+eight copies of one layer partition (`hru_layer`, 48 SRAM macros in all)
+around a central spine (`hru`), with the west column mirrored and a sensor
+keep-out on the spine.
+
+![Placed top level, run T2](runs/images/hru_placed_small.png)
+
+The design is not signed off. Both levels are placed at 900 MHz. Clock
+trees, routing, GDS and the sign-off runs of the full command are open.
+
+## Targets and results
+
+Figures come from the runs named in the last column, listed in
+[runs/index.rst](runs/index.rst), at commit `HEAD` unless the run says
+otherwise.
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Core clock | 1.111 ns at SS, 0.63 V, 100 C | placed: partition WNS +56.4 ps (flow view), top +1.1 ps | L2, T2 |
+| Sustained workload, four active walkers | at least 6 hits a cycle | 6.307 | B1 |
+| Road latency, no contention | at most 13 cycles | 10 | B1 |
+| Partition cells (estimate) | about 22,000, ceiling 44,000 | 13,836 after synthesis, 6 walkers | L2 |
+| Spine cells (estimate) | about 16,000, ceiling 32,000 | 27,658 after synthesis | T2 |
+| Partition utilization | 50% | 40.9% at placement | L2 |
+| SLVT share, each level | at most 25% | 0.0% partition, 0.0% top | L2, T2 |
+| Coverage | 90% of lines and branches | 99.7% and 99.7% | M1 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | M1 |
+| Static IR drop | 0.5% partition, 1.5% top | not run | |
+| Flat timing, both modes, extracted | no violation | not run | |
+| DRC and LVS | clean | not run | |
+
+## What is closed and what is open
+
+Closed: the specification and interface description, the Murphi models of the
+slot protocol and the table pipeline (`make model`), the RTL at full size,
+the testbench with its reference model (all twelve runs pass), coverage and
+mutants, the constraints of both modes at both levels, and the flow of both
+levels through stitched placement, with the early sign-off runs passing.
+
+Open: clock trees, routing, GDS, hand-off views, the full `signoff run` at
+each level, flat timing of the assembled unit, the four-state reset
+simulation, the scan shift simulation, and the late change. The partition's
+utilization misses 50% because the RTL is smaller than the plan's estimate
+(review finding 11). Two mutants that no port of the unit can observe are
+listed in the test plan.
+
+## Building
+
+You need these tools on the machine:
+
+| Tool | Use |
+|---|---|
+| `signoff` | the project's sign-off command, which judges every level |
+| OpenROAD-flow-scripts (`$FLOW_HOME`) with the asap7 platform | synthesis and the platform's files |
+| OpenROAD, Yosys, KLayout | the flow's own stages |
+| Verilator, Icarus Verilog | the bench, run by `signoff` |
+| rumur | the Murphi models (`make model` only) |
+| xvfb-run, ImageMagick | layout pictures (`make pictures` only) |
+
+| Command | What it does |
+|---|---|
+| `make bench` | the twelve bench runs on the RTL |
+| `make mutants` | the bench, coverage and mutants |
+| `make model` | both Murphi models, outside CI |
+| `make hru_layer-place` | the partition from RTL to the stitched, placed database |
+| `make hru-place` | the top from RTL to the stitched, placed database |
+| `make ci` | what CI runs (`.ci/run`) |
+| `make pictures` | the layout pictures under `runs/images` |
+
+Results go to `build/`. The documents are in `doc/`: the specification
+(`doc/specification.rst`), the interface description (`doc/interface.rst`),
+integration notes, the models, the test plan and the design review.
