@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan. They worked concrete cases through it and
-reported the faults that they could show. The plan was then fixed. A second
+The plan was reviewed before any design work, against the requirements
+alone. Concrete cases were worked through it, and only faults that a case
+could show were kept. The plan was then fixed. A second
 reading of the plan against the requirements added cases 13 to 16. The
 table keeps every finding, its failing case, the fix, and the test or run
 that covers it. Bench runs are named by their plusargs (see Test plan).

@@ -41,10 +41,10 @@ M1     ``make mutants`` (bench, coverage,           lines 99.7%, branches 99.7%,
 Records
 -------
 
-* Cell counts and the walker count: ``walkers.rst`` (runs L1 and L2)
-* Partition placement: ``hru_layer_placement.rst`` (runs L1 and L2)
-* Top placement: ``hru_placement.rst`` (runs T1 and T2)
-* Bench and mutants: ``bench.rst`` (runs B1 and M1)
+* Cell counts and the walker count (runs L1, L2 and T2)
+* Partition placement (runs L1 and L2)
+* Top placement (runs T1 and T2)
+* Bench and mutants (runs B1 and M1)
 
 The pictures in ``images/`` are drawn by ``make pictures``
 (``scripts/layout_picture.tcl``) from the databases of runs L2 and T2.

@@ -15,9 +15,8 @@ trees, routing, GDS and the sign-off runs of the full command are open.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, listed in
-[runs/index.rst](runs/index.rst), at commit `HEAD` unless the run says
-otherwise.
+Figures come from the runs named in the last column. The run table and a
+record of each run are in `runs/`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -72,6 +71,6 @@ You need these tools on the machine:
 | `make ci` | what CI runs (`.ci/run`) |
 | `make pictures` | the layout pictures under `runs/images` |
 
-Results go to `build/`. The documents are in `doc/`: the specification
-(`doc/specification.rst`), the interface description (`doc/interface.rst`),
-integration notes, the models, the test plan and the design review.
+Results go to `build/`, which is not kept. The documents are in `doc/`: the
+specification, the interface description, the integration notes, the
+protocol and pipeline models, the test plan and the design review.
