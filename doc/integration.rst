@@ -61,3 +61,46 @@ Ports               Clock   Budget     Meaning
 
 The insertion delay of each interface is measured after clock tree
 synthesis. The clock tree has not been built yet, so no figure is given.
+
+The project budgets the other top ports itself, from the same mean arrival:
+
+==================================  ======  ===========  =====================
+Ports                               Clock   Budget       Reason
+==================================  ======  ===========  =====================
+``hit_ready``, ``road_ready`` out   clk     500 ps       as the fitter side
+``trk_ready`` in                    clk     555 ps       as the hit links
+``scan_*``, ``test_mode``           clk     333 ps in    held static in
+                                            ``func``,    ``func``, shifted at
+                                            3 ns in      100 MHz
+                                            ``shift``
+``rst_n``, ``presetn``              none    asynchronous synchronized inside
+==================================  ======  ===========  =====================
+
+Partition
+---------
+
+The partition master has every port on its west edge, in the order of the
+pin order file of the partition flow, from north to south, on M4 and M6
+tracks. Copies in the west column are placed MY, so their ports face east
+and keep the same order from north to south. A mirrored copy's east edge
+must lie on the 8.64 um grid. Its vertical M5 tracks are then half a pitch
+off the top's, which does not matter, since the top draws no M5 over a
+partition.
+
+One set of budgets holds for all eight copies in both orientations. Every
+partition port is registered at both ends.
+
+==========================  ==========  ==========
+Ports                       Input       Output
+==========================  ==========  ==========
+All ports, ``func``         650 ps      650 ps
+All ports, ``shift``        3 ns        3 ns
+==========================  ==========  ==========
+
+Scan
+----
+
+The unit has 40 chains. Chain ``c`` of layer ``l`` is top chain ``4l + c``
+(0 to 31), chains 32 to 38 are the spine's ``clk`` chains and chain 39 its
+``pclk`` chain. SDFH flops have only an inverted output, so each chain
+inverts its data at every flop.
