@@ -6,7 +6,7 @@ SHELL := /bin/bash
 NUM_CORES ?= 8
 SIGNOFF ?= signoff
 
-.PHONY: all bench mutants ci signoff pictures clean
+.PHONY: all bench mutants fourstate ci signoff pictures clean
 
 all: hru-place
 
@@ -22,8 +22,12 @@ bench:
 mutants:
 	$(SIGNOFF) run signoff/hru.toml --only lock,design,bench,coverage,mutants --out build/signoff/hru.mutants
 
+# Run the four-state reset simulation
+fourstate:
+	tests/fourstate.sh
+
 # Run what CI runs, step by step, and count the steps
-CI_STEPS := mutants hru_layer-ci hru-ci
+CI_STEPS := mutants fourstate hru_layer-ci hru-ci
 
 ci:
 	@passed=0; failed=0; \
