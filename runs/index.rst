@@ -36,6 +36,9 @@ B1     ``signoff run signoff/hru.toml --only        12 of 12 runs pass;
                                                     ``road_latency_cycles`` 10
 M1     ``make mutants`` (bench, coverage,           lines 99.7%, branches 99.7%,
        mutants)                                     mutants 29 of 30 and 19 of 20
+F1     ``make fourstate`` (Icarus, four states)     no control output unknown after
+                                                    reset; fails on a copy without
+                                                    one reset
 C1     ``make ci`` on a clean clone of commit       3 passed, 0 failed in 28 minutes;
        e24ebf6, with an empty ``build/``            B1, M1, L2 and T2 figures repeat
                                                     exactly
@@ -48,6 +51,7 @@ Records
 * Partition placement (runs L1 and L2)
 * Top placement (runs T1 and T2)
 * Bench and mutants (runs B1 and M1)
+* Four-state reset simulation (run F1)
 
 The pictures in ``images/`` are drawn by ``make pictures``
 (``scripts/layout_picture.tcl``) from the databases of run C1, which equal

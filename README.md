@@ -41,9 +41,11 @@ the testbench with its reference model (all twelve runs pass), coverage and
 mutants, the constraints of both modes at both levels, and the flow of both
 levels through stitched placement, with the early sign-off runs passing.
 
+The four-state reset simulation in Icarus (`make fourstate`) passes.
+
 Open: clock trees, routing, GDS, hand-off views, the full `signoff run` at
-each level, flat timing of the assembled unit, the four-state reset
-simulation, the scan shift simulation, and the late change. The partition's
+each level, flat timing of the assembled unit, the scan shift simulation,
+and the late change. The partition's
 utilization misses 50% because the RTL is smaller than the plan's estimate
 (review finding 11). Two mutants that no port of the unit can observe are
 listed in the test plan.
@@ -65,6 +67,7 @@ You need these tools on the machine:
 |---|---|
 | `make bench` | the twelve bench runs on the RTL |
 | `make mutants` | the bench, coverage and mutants |
+| `make fourstate` | the four-state reset simulation in Icarus |
 | `make model` | both Murphi models, outside CI |
 | `make hru_layer-place` | the partition from RTL to the stitched, placed database |
 | `make hru-place` | the top from RTL to the stitched, placed database |
