@@ -13,6 +13,7 @@ all: hru-place
 -include model/model.mk
 -include flow/hru_layer.mk
 -include flow/hru.mk
+-include flow/hru_layer_route.mk
 
 # Run the bench on the RTL
 bench:
@@ -55,3 +56,5 @@ pictures:
 	convert build/pictures/hru_layer_placed.png -resize 1000x runs/images/hru_layer_placed.png
 	convert build/pictures/hru_placed.png -resize 800x runs/images/hru_placed.png
 	convert build/pictures/hru_placed.png -resize 360x runs/images/hru_placed_small.png
+	klayout -zz -rd gds=build/hru_layer/6_final.gds -rd png=build/pictures/hru_layer_routed.png -r scripts/gds_picture.py
+	convert build/pictures/hru_layer_routed.png -resize 800x -colors 64 runs/images/hru_layer_routed.png

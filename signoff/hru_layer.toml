@@ -49,3 +49,11 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Spare configuration data
+[[allow]]
+what = "unread_input"
+names = ["cfg_write_data[3]", "cfg_write_data[4]", "cfg_write_data[5]", "cfg_write_data[6]", "cfg_write_data[7]",
+         "cfg_write_data[8]", "cfg_write_data[9]", "cfg_write_data[10]", "cfg_write_data[11]", "cfg_write_data[12]",
+         "cfg_write_data[13]", "cfg_write_data[14]", "cfg_write_data[15]"]
+reason = "the only writable register uses bits [2:0]; the port keeps all 16 bits for the spare addresses that the per-superstrip cap will use"

@@ -75,3 +75,29 @@ set top_routing_layer M6
 set utilization_target 50.0
 set utilization_ceiling 65.0
 set slvt_limit 25.0
+
+# Clock tree
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed on M4 to M6, so CTS and every later
+# estimate use M5's own RC.
+set clock_wire_layer M5
+set clock_routing_layers M4-M6
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set port_arrival_limit 30.0
+
+# Repair after the tree
+# Hold keeps 10 ps in hand, because flat timing at the top reads hold inside a partition a few ps worse.
+set hold_margin 10.0
+set repair_setup_margin 10.0
+
+# Routing stage
+# Detailed routing starts only when global route leaves no worse slack than these (ps), at either corner.
+set route_setup_floor -20.0
+set route_hold_floor -5.0
+set routing_adjustment 0.25
+
+# Clock tree clusters
+# Leaves with the default 50 um reach were routed around the macros, with clock pin slews up to 76 ps at TT
+# where 60 is the limit, so clusters are kept small.
+set clock_cluster_diameter 20
+set clock_cluster_size 16
