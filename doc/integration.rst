@@ -64,17 +64,17 @@ synthesis. The clock tree has not been built yet, so no figure is given.
 
 The project budgets the other top ports itself, from the same mean arrival:
 
-==================================  ======  ===========  =====================
-Ports                               Clock   Budget       Reason
-==================================  ======  ===========  =====================
-``hit_ready``, ``road_ready`` out   clk     500 ps       as the fitter side
-``trk_ready`` in                    clk     555 ps       as the hit links
-``scan_*``, ``test_mode``           clk     333 ps in    held static in
-                                            ``func``,    ``func``, shifted at
-                                            3 ns in      100 MHz
+==================================  ======  =============  =====================
+Ports                               Clock   Budget         Reason
+==================================  ======  =============  =====================
+``hit_ready``, ``road_ready`` out   clk     500 ps         as the fitter side
+``trk_ready`` in                    clk     555 ps         as the hit links
+``scan_*``, ``test_mode``           clk     333 ps in      held static in
+                                            ``func``,      ``func``, shifted at
+                                            3 ns in        100 MHz
                                             ``shift``
-``rst_n``, ``presetn``              none    asynchronous synchronized inside
-==================================  ======  ===========  =====================
+``rst_n``, ``presetn``              none    asynchronous   synchronized inside
+==================================  ======  =============  =====================
 
 Partition
 ---------

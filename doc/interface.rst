@@ -200,28 +200,28 @@ Layer ``l`` has a window of 16 registers at 0x400 + 0x40 l, so register
 [15:0], and [31:16] read as zero. Every address of the window, spare ones
 too, is forwarded to the partition's configuration port.
 
-=====  ===================  ====  ======  ===============================
-Reg    Name                 Type  Reset   Contents
-=====  ===================  ====  ======  ===============================
-0x0    ``CONTROL``          RW    0x0004  [2:0] active walkers, read back
-                                          as written
-0x1    ``STATUS``           RO            [0] initialized, [1] index of
-                                          the buffer being written or
-                                          next to be written, [2] buffer 0
-                                          closed, [3] buffer 1 closed,
-                                          [4] current event overflowed,
-                                          [11:8] walkers busy
-0x2    ``HIT_COUNT``        RO            [9:0] hits of the event being
-                                          written (0 to 512), cleared when
-                                          the event closes
-0x3    ``OVERFLOW_EVENTS``  RO            events with dropped hits,
-                                          saturating at 0xFFFF
-0x4    spare                RW    0x0000  reserved for the per-superstrip
-                                          cap; reads as zero, writes have
-                                          no effect
-0x5 to spare                RW    0x0000  reads as zero, writes have no
-0xF                                       effect
-=====  ===================  ====  ======  ===============================
+=======  ===================  ====  ======  ===============================
+Reg      Name                 Type  Reset   Contents
+=======  ===================  ====  ======  ===============================
+0x0      ``CONTROL``          RW    0x0004  [2:0] active walkers, read back
+                                            as written
+0x1      ``STATUS``           RO            [0] initialized, [1] index of
+                                            the buffer being written or
+                                            next to be written, [2] buffer 0
+                                            closed, [3] buffer 1 closed,
+                                            [4] current event overflowed,
+                                            [11:8] walkers busy
+0x2      ``HIT_COUNT``        RO            [9:0] hits of the event being
+                                            written (0 to 512), cleared when
+                                            the event closes
+0x3      ``OVERFLOW_EVENTS``  RO            events with dropped hits,
+                                            saturating at 0xFFFF
+0x4      spare                RW    0x0000  reserved for the per-superstrip
+                                            cap; reads as zero, writes have
+                                            no effect
+0x5 to   spare                RW    0x0000  reads as zero, writes have no
+0xF                                         effect
+=======  ===================  ====  ======  ===============================
 
 The active walker count takes effect for the next list handed out. A value
 of 0 counts as 1, and a value above the number of walkers built counts as
@@ -344,7 +344,7 @@ Completion against the slot's last hit       A layer counts as done when its
                                              token reaches the spine. The
                                              completion goes out in a later
                                              beat.
-Event close and buffer release              Events are released in event
+Event close and buffer release               Events are released in event
                                              order. A buffer is released
                                              only after the closing word of
                                              its event has been accepted and
@@ -402,14 +402,14 @@ An APB access in flight at ``presetn`` is abandoned by both sides.
 Modes
 -----
 
-========  ========  ==========  ==============  ==========================
-Mode      scan_en   test_mode   Clocks          Use
-========  ========  ==========  ==============  ==========================
-``func``  0         0           ``clk`` 1.111   normal operation
-                                ns, ``pclk``
-                                10 ns
-``shift`` 1         1           both 10 ns      scan load and unload
-========  ========  ==========  ==============  ==========================
+==========  ========  ==========  ==============  ==========================
+Mode        scan_en   test_mode   Clocks          Use
+==========  ========  ==========  ==============  ==========================
+``func``    0         0           ``clk`` 1.111   normal operation
+                                  ns, ``pclk``
+                                  10 ns
+``shift``   1         1           both 10 ns      scan load and unload
+==========  ========  ==========  ==============  ==========================
 
 Shift loads every flop on both clocks. To leave ``shift``, pulse both
 resets with both clocks running before any traffic.

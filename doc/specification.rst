@@ -30,14 +30,14 @@ index of the superstrip's previous tail.
 The pointer table has one 128-bit word for four superstrips, so superstrip
 ``s`` is in word ``s[9:2]``, lane ``s[1:0]``. A lane holds:
 
-=======  =====  ============================================
-Field    Bits   Meaning
-=======  =====  ============================================
-tail     [8:0]  index of the newest hit of the list
-head     [17:9] index of the oldest hit of the list
-count    [24:18] number of hits, saturating at 127
-tag      [31:25] use of the table that wrote the lane
-=======  =====  ============================================
+=======  =======  ============================================
+Field    Bits     Meaning
+=======  =======  ============================================
+tail     [8:0]    index of the newest hit of the list
+head     [17:9]   index of the oldest hit of the list
+count    [24:18]  number of hits, saturating at 127
+tag      [31:25]  use of the table that wrote the lane
+=======  =======  ============================================
 
 Each buffer has its own table macro and a use counter that counts from 0 to
 126 and wraps. Tag 0x7F is the dead code and is never a use. A lane whose

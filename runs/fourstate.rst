@@ -13,9 +13,9 @@ or 1 throughout, every ``hit_ready`` must be high and ``road_ready`` low.
 Input                                   Result
 ======================================  ======================================
 RTL of commit e24ebf6                   ``fourstate: PASS``
-The same RTL with the reset of the      ``fourstate: trk_valid is 0000000x``,
-output valid flop removed (a copy made  ``fourstate: FAIL with 100 unknown
-outside the repository)                 samples``
+The same RTL with the reset of the      ``trk_valid is 0000000x``, then
+output valid flop removed (a copy made  ``FAIL with 100 unknown samples``
+outside the repository)
 ======================================  ======================================
 
 The check covers the idle unit after reset. It does not drive traffic, and

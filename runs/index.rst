@@ -22,8 +22,8 @@ L2     partition, stitched         +56.4 flow  0         +11.5   0 (trial   not 
        placement, 6 walkers        +136.3                        global
                                    sign-off                      route)
 R1     partition, routed, GDS      +83.2       0         +3.6    0          2 router  43.2%  2,420
-       (from L2), extracted, SS                                         markers,
-       and FF                                                           DRC 0
+       (from L2), extracted,                                                markers,
+       SS and FF                                                            DRC 0
 T1     top, placement              -2,955      -5,910    +40.3   not run    not run   n/a    spine 4,130
 T2     top, stitched placement     +1.1        0         +32.8   0          not run   n/a    spine 4,632
 =====  ==========================  ==========  ========  ======  =========  ========  =====  ===============

@@ -8,13 +8,13 @@ is set within its range to come nearest that size.
 The first counts came from Yosys, mapped to the RVT slow-corner libraries,
 flat, with the six macros:
 
-=========  =====  =====  ===========
-Walkers    Cells  Flops  Clock gates
-=========  =====  =====  ===========
-2          8,512  2,509  75
-4          9,681  2,721  79
-6          10,783 2,933  83
-=========  =====  =====  ===========
+=========  ======  =====  ===========
+Walkers    Cells   Flops  Clock gates
+=========  ======  =====  ===========
+2          8,512   2,509  75
+4          9,681   2,721  79
+6          10,783  2,933  83
+=========  ======  =====  ===========
 
 The flow's synthesis (ORFS, LVT and RVT, hierarchical, before scan) then
 gave these counts, which are the ones the size check reads:
