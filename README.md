@@ -10,8 +10,10 @@ keep-out on the spine.
 
 ![Placed top level, run T2](runs/images/hru_placed_small.png)
 
-The design is not signed off. Both levels are placed at 900 MHz. Clock
-trees, routing, GDS and the sign-off runs of the full command are open.
+The design is not signed off. Both levels are placed at 900 MHz. The
+partition has had a first pass through clock tree, routing and GDS, and a
+first full sign-off run, which fails on two router markers, clock slew,
+its mutant draw and a missing record. The top is placed only.
 
 ## Targets and results
 
@@ -21,6 +23,7 @@ record of each run are in `runs/`.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Core clock | 1.111 ns at SS, 0.63 V, 100 C | placed: partition WNS +56.4 ps (flow view), top +1.1 ps | L2, T2 |
+| Partition timing, routed and extracted | no violation | setup +83.2 ps (SS), hold +3.6 ps (FF) | R1 |
 | Sustained workload, four active walkers | at least 6 hits a cycle | 6.307 | B1 |
 | Road latency, no contention | at most 13 cycles | 10 | B1 |
 | Partition cells (estimate) | about 22,000, ceiling 44,000 | 13,836 after synthesis, 6 walkers | L2 |
@@ -29,9 +32,10 @@ record of each run are in `runs/`.
 | SLVT share, each level | at most 25% | 0.0% partition, 0.0% top | L2, T2 |
 | Coverage | 90% of lines and branches | 99.7% and 99.7% | M1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | M1 |
-| Static IR drop | 0.5% partition, 1.5% top | not run | |
+| Static IR drop | 0.5% partition, 1.5% top | partition 0.48%, top not run | R1 |
+| Clock slew at TT | at most 60 ps | partition 76.4 ps on 30 pins (open) | R1 |
+| Routing, DRC and LVS | clean | partition: 2 router markers (open), DRC 0, LVS pass; top not run | R1 |
 | Flat timing, both modes, extracted | no violation | not run | |
-| DRC and LVS | clean | not run | |
 
 ## What is closed and what is open
 
@@ -43,9 +47,12 @@ levels through stitched placement, with the early sign-off runs passing.
 
 The four-state reset simulation in Icarus (`make fourstate`) passes.
 
-Open: clock trees, routing, GDS, hand-off views, the full `signoff run` at
-each level, flat timing of the assembled unit, the scan shift simulation,
-and the late change. The partition's
+Open: a clean routed partition (the banks of each column abut and leave two
+M4 spacing markers, and one clock leaf is too slow), the top's clock tree,
+routing and GDS, hand-off views, a passing `signoff run` at each level,
+flat timing of the assembled unit, the scan shift simulation, RTL freeze
+and the late change. Every known miss stands in `signoff/pending` with its
+figure. The partition's
 utilization misses 50% because the RTL is smaller than the plan's estimate
 (review finding 11). Two mutants that no port of the unit can observe are
 listed in the test plan.
@@ -71,6 +78,8 @@ You need these tools on the machine:
 | `make model` | both Murphi models, outside CI |
 | `make hru_layer-place` | the partition from RTL to the stitched, placed database |
 | `make hru-place` | the top from RTL to the stitched, placed database |
+| `make hru_layer-final hru_layer-gds` | the partition through clock tree, routing and GDS |
+| `make hru_layer-signoff` | the sign-off command on the routed partition |
 | `make ci` | what CI runs (`.ci/run`) |
 | `make pictures` | the layout pictures under `runs/images` |
 
