@@ -78,7 +78,7 @@ You need these tools on the machine:
 | `make model` | both Murphi models, outside CI |
 | `make hru_layer-place` | the partition from RTL to the stitched, placed database |
 | `make hru-place` | the top from RTL to the stitched, placed database |
-| `make hru_layer-final hru_layer-gds` | the partition through clock tree, routing and GDS |
+| `make hru_layer-final hru_layer-gds` | the partition through clock tree, routing and GDS (the route stage stops while router markers remain) |
 | `make hru_layer-signoff` | the sign-off command on the routed partition |
 | `make ci` | what CI runs (`.ci/run`) |
 | `make pictures` | the layout pictures under `runs/images` |
