@@ -107,11 +107,10 @@ load_ff = 10
 # x = 28.08 + 51.84 i and y = 25.92 + 51.84 j, VSS bumps 21.6 um east and 25.92 um north of them, 56 of each.
 # Each bump straddles two M9 straps of its own net (centred 4.32 um either side of it) and feeds each at its
 # centre and 6 um above and below.
-# macro_mw for hru_layer is an estimate until the partition's workload run exists. It is 17 mW of SRAM
-# (four banks at 2.0 mW and two tables at 4.5 mW) plus about 10 mW for the partition's 12,500 cells, of which
-# 2,700 are flops, at 900 MHz.
+# Each partition draws the power of its own sign-off run on the workload (run R1, 35.4 mW with the SRAMs), so
+# that the shared M7 to M9 grid is checked at its real load. Renew it with each partition run.
 [power]
-macro_mw.hru_layer = 27.0
+macro_mw.hru_layer = 35.4
 sources.VDD = [
   ["M9", 23.76, 19.92], ["M9", 23.76, 25.92], ["M9", 23.76, 31.92], ["M9", 32.4, 19.92], ["M9", 32.4, 25.92], ["M9", 32.4, 31.92],
   ["M9", 75.6, 19.92], ["M9", 75.6, 25.92], ["M9", 75.6, 31.92], ["M9", 84.24, 19.92], ["M9", 84.24, 25.92], ["M9", 84.24, 31.92],
