@@ -37,11 +37,14 @@ this run's routed database was carried on to the final stages by copying
 the refused one by hand, to get the sign-off figures. ``make`` does not
 repeat that step.
 
-Two floorplan fixes were tried and neither has finished cleanly yet. A gap of
-one row (0.27 um) between the banks put their M4 pins off the 0.048 um track
-grid, and detailed routing found no path to them. Moving the lower banks to
-the core's bottom edge (a gap of 2.16 um, a whole number of rows and tracks)
-left 11 markers on M4 and M6 after 15 iterations, and the run was stopped.
+Three floorplan fixes were tried on scratch copies. A gap of one row
+(0.27 um) between the banks put their M4 pins off the 0.048 um track grid,
+and detailed routing found no path to them. Moving the lower banks to the
+core's bottom edge (a gap of 2.16 um) left 11 markers on M4 and M6 after 15
+iterations, and the run was stopped. Moving the upper banks to y = 44.256 um
+(a gap of 0.096 um, two M4 tracks) routed with no marker, setup +66.2 ps and
+hold +22.8 ps (SS) and +6.4 ps (FF). That change is not in the committed
+floorplan yet.
 
 Sign-off of the partition
 -------------------------
@@ -70,9 +73,11 @@ structure                   13 unread inputs               none unlisted
 ==========================  =============================  ================
 
 The unread inputs are the spare bits of the configuration data, which are
-now listed with their reason. The clock slew comes from one leaf of the
-table word clock gate, whose 17 sinks the 50 um clusters spread around a
-macro. The mutant draw at the partition level differs from the top's, and
+now listed with their reason. The clock slew comes from one leaf under the
+table word clock gate that spans x 101 to 152 um from one buffer. Clusters
+of 20 um made it worse (101.9 ps) and were taken out again. Hold at the fast
+corner is thin (+3.6 ps on a scan path between the gated and ungated
+trees), and flat timing can read it a few ps worse. The mutant draw at the partition level differs from the top's, and
 its survivors need directed tests. Every failing item stands in the pending
 list with its figure.
 

@@ -24,7 +24,7 @@ puts "Disconnected [llength $sram_clocks] SRAM clock pins"
 # Build the tree
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
-  -sink_clustering_max_diameter $clock_cluster_diameter -sink_clustering_size $clock_cluster_size -repair_clock_nets
+  -repair_clock_nets
 
 # Collect the leaves of the ungated tree, nets whose loads include registers, walking from the clock port
 # through buffers and inverters and never through a clock gate

@@ -95,9 +95,3 @@ set repair_setup_margin 10.0
 set route_setup_floor -20.0
 set route_hold_floor -5.0
 set routing_adjustment 0.25
-
-# Clock tree clusters
-# Leaves with the default 50 um reach were routed around the macros, with clock pin slews up to 76 ps at TT
-# where 60 is the limit, so clusters are kept small.
-set clock_cluster_diameter 20
-set clock_cluster_size 16
