@@ -118,7 +118,9 @@ offer link words back to back.
        road with only that layer's list filled, and one with all eight
      - Cycles from the edge that takes a road to the edge that loads its
        first hit into the output register. Each road takes slot 0, the
-       lowest free one.
+       lowest free one. The fastest road takes exactly the 9 cycles of the
+       specification's pipeline, so an added stage is found even within the
+       limit.
      - Road latency
    * - ``core_reset``
      - ``rst_n`` alone, low for 300 cycles, while layers 0 to 3 have sent
@@ -163,10 +165,12 @@ offer link words back to back.
    * - ``stalls``
      - 10 events without roads while the fitter holds ``trk_ready`` low for
        400 cycles, then 8 events with lists of 1 to 6 hits under long and
-       random stalls, with gaps on links and roads
+       random stalls, with gaps on links and roads. Last, one walker on every
+       layer and a road of one list of 120 hits a layer, held for 300 cycles.
      - Every layer with words to send has ``hit_ready`` low at the end of the
-       hold. The ordering checks above hold under stalls.
-     - Review case 3
+       hold. The ordering checks above hold under stalls. After the last
+       hold, every lane gives at least 40 hits in back-to-back beats.
+     - Review case 3, response queue
    * - ``closing``
      - Events with roads and hits, hits alone, roads alone (all lists
        empty), and neither. Event 4 has a list of 150 hits, and event 5 uses
@@ -215,8 +219,9 @@ offer link words back to back.
    * - ``random``
      - 24 random events (0 to 16 lists a layer of 1 to 6 or 1 to 40 hits, 0
        to 40 roads, 0 to 40% empty lists), random gaps and stalls, with
-       ``+seed=3``
-     - The checks of every run
+       ``+seed=3``, at 6 active walkers on every layer
+     - The checks of every run, with walkers 4 and 5 sharing the banks with
+       the writer and with lower walkers
      - Random traffic
 
 Cases from the protocol and pipeline models
@@ -315,6 +320,15 @@ passing without the case.
 The walker count above the number built (6) is read back, but four lists
 cannot show more than four busy walkers, so the cap itself is not checked.
 
+The burst check at the end of ``stalls`` rests on sizes. One walker returns
+a hit every two cycles, so a run of n back-to-back beats after the release
+needs about n/2 hits stored when the fitter takes the first beat. The
+spine's lane buffer holds 16, so a run of 40 shows that the partition went
+on reading into its own response queue during the hold, as the
+specification requires. The specification does not give the depth of that
+queue, so the check does not bound it more closely. The design gives 49
+beats on every lane.
+
 Weaknesses
 ----------
 
@@ -325,23 +339,29 @@ and a scrub write never comes after the writer's first write to that table.
 The bench instead checks that a released buffer stops reading as closed,
 which finds a release that waits for a scrub that never comes.
 
-Two mutants of the RTL survive the mutant check. Neither changes any output
-of ``hru`` that the interface description defines, so no run of this bench
-can catch them.
+Four mutants of the RTL survive the mutant check, two at the top and two at
+the partition. None changes any output of ``hru`` that the interface
+description defines, so no run of this bench can catch them. At the
+partition, the check looks for a proof at the partition's own ports, where
+any input sequence is allowed, so it also keeps mutants that only the
+spine's use of those ports hides.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 10 30 60
 
-   * - Mutant
+   * - Level
+     - Mutant
      - Reason it survives
-   * - Bit 3 of the pending slot in ``layer_dispatch`` inverted in cycles
+   * - ``hru``
+     - Bit 3 of the pending slot in ``layer_dispatch`` inverted in cycles
        without a lookup
      - The pending slot is loaded at every lookup and is used only in the
        next cycle, by the walker load or the empty-list token. Between
        lookups it reaches only the token slot while the token is not
        valid, and the spine reads a token slot only with its valid bit.
-   * - Read data of ``layer_cfg`` captured after a read in every cycle
+   * - ``hru``
+     - Read data of ``layer_cfg`` captured after a read in every cycle
        without an access, instead of in the access cycle
      - The read value appears one cycle later, in the third cycle after
        ``cfg_valid``, which is still inside the partition port's timing,
@@ -350,3 +370,21 @@ can catch them.
        changes in that one cycle can read either way, since no document
        fixes the sampling cycle. A bench of ``hru_layer`` on its own
        could see that ``cfg_read_data`` is not held until the next access.
+   * - ``hru_layer``
+     - Reset value of the read data of ``layer_cfg`` with bit 12 set
+     - The reset value lasts only until the next read of that layer. The
+       spine takes ``cfg_read_data`` only for a read that it launched,
+       after that read has loaded it. A ``presetn`` that reloads the reset
+       value also resets the spine's side of the crossing and abandons the
+       access in flight.
+   * - ``hru_layer``
+     - Bit 1 of the write pointer stuck at 1 in the clock enable of entry
+       19 of the ``layer_fifo`` that holds the request queue of
+       ``layer_dispatch``, so a push to entry 17 also writes entry 19
+     - Entry 19 is overwritten while it holds a request only when the queue
+       holds 31 requests. With the head register, that is one request for
+       each of the 32 slots, so no slot of the layer is in a walker or in
+       the token queue. Lookups wait only for a busy walker or for queued
+       tokens, which hold slots of their own, or for the one cycle of a
+       scrub write, so the queue never fills that far. A bench of
+       ``hru_layer`` on its own could send more requests than slots.

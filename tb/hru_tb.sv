@@ -12,6 +12,9 @@ module hru_tb;
   localparam int STRETCH_CYCLES = 64;
   localparam int INIT_CYCLES = 256;
   localparam int APB_WAIT_LIMIT = 400;
+  localparam int PIPELINE_LATENCY = 9;
+  localparam int WALKERS_BUILT = 6;
+  localparam int BURST_BEATS = 40;
   localparam logic [31:0] ID_VALUE = 32'h48520100;
 
   // Spine registers
@@ -174,6 +177,7 @@ module hru_tb;
   bit latency_waiting = 0;
   longint latency_accept_cycle = 0;
   int latency_worst = -1;
+  int latency_best = -1;
   int latency_roads = 0;
 
   // End-of-event history
@@ -194,6 +198,11 @@ module hru_tb;
   longint lane0_first = -1;
   longint lane0_last = -1;
   int lane0_hits = 0;
+
+  // Back-to-back hits on each lane after a hold
+  bit burst_armed = 0;
+  int burst_length[LAYERS];
+  int burst_longest[LAYERS];
 
   // Event plan under construction
   int plan_hits[LAYERS][$];
@@ -896,6 +905,9 @@ module hru_tb;
       wait_drained("latency");
       if (latency_roads != 4 * (LAYERS + 1))
         fail($sformatf("%0d of %0d roads gave a latency", latency_roads, 4 * (LAYERS + 1)));
+      if (latency_best != PIPELINE_LATENCY)
+        fail($sformatf("the fastest road took %0d cycles, the pipeline takes %0d", latency_best, PIPELINE_LATENCY));
+      note($sformatf("fastest road %0d cycles, slowest %0d", latency_best, latency_worst));
       $display("FIGURE road_latency_cycles %0d", latency_worst);
       check_counters();
     endtask
@@ -1192,7 +1204,53 @@ module hru_tb;
       for (int index = 0; index < 8; index++)
         queue_random_event(10, 1, 6, 20, 15);
       wait_drained("stalls");
+      hold_single_walkers();
       check_counters();
+    endtask
+
+    // Hold one long list a layer at one walker. A walker returns a hit every two cycles, so n back-to-back beats
+    // after the release need about n/2 hits stored, and the spine's lane buffer holds only 16 of them.
+    task hold_single_walkers();
+      int superstrips[LAYERS];
+
+      // Store one list of 120 hits on every layer
+      ready_mode = READY_ALWAYS;
+      link_gap_percent = 0;
+      road_gap_percent = 0;
+      set_walkers(1);
+      plan_clear();
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        plan_random_lists(layer, 1, 120, 120);
+        superstrips[layer] = plan_lists[layer][0];
+      end
+      plan_road(fresh_road_id(), superstrips);
+      plan_queue(8'h00, 0, 0);
+      wait_layers_closed(model.road_event);
+      wait_cycles(10);
+
+      // Send the road into a held fitter
+      trk_hold = 1;
+      road_queue.push_back(plan_roads[0]);
+      queue_closing();
+      while (busy_slots == 0)
+        @(posedge clk);
+      last_activity = cycle;
+      wait_cycles(300);
+
+      // Release and measure the runs of hits on each lane
+      foreach (burst_longest[lane]) begin
+        burst_length[lane] = 0;
+        burst_longest[lane] = 0;
+      end
+      burst_armed = 1;
+      trk_hold = 0;
+      wait_drained("lists held at one walker");
+      burst_armed = 0;
+      foreach (burst_longest[lane])
+        if (burst_longest[lane] < BURST_BEATS)
+          fail($sformatf("lane %0d gave %0d hits back to back after the hold, expected at least %0d",
+                         lane, burst_longest[lane], BURST_BEATS));
+      note($sformatf("after the hold, lane 0 gave %0d hits back to back at one walker", burst_longest[0]));
     endtask
 
     task run_closing();
@@ -1571,6 +1629,7 @@ module hru_tb;
 
     task run_random();
       int events = 24;
+      set_walkers(WALKERS_BUILT);
       ready_mode = READY_RANDOM;
       ready_percent = 75;
       link_gap_percent = 15;
@@ -1657,6 +1716,17 @@ module hru_tb;
           last_activity = cycle;
         end
 
+      // Track the longest run of back-to-back hits on each lane
+      if (burst_armed)
+        for (int lane = 0; lane < LAYERS; lane++) begin
+          if (trk_valid && trk_ready && trk_lane[28 * lane + 27])
+            burst_length[lane]++;
+          else
+            burst_length[lane] = 0;
+          if (burst_length[lane] > burst_longest[lane])
+            burst_longest[lane] = burst_length[lane];
+        end
+
       // Check the output beat
       if (trk_valid) begin
         any_lane = 0;
@@ -1672,6 +1742,8 @@ module hru_tb;
           latency_roads++;
           if (latency > latency_worst)
             latency_worst = latency;
+          if (latency_best < 0 || latency < latency_best)
+            latency_best = latency;
         end
         if (trk_ready) begin
           bench.take_beat(trk_lane, trk_done);
