@@ -6,7 +6,7 @@ SHELL := /bin/bash
 NUM_CORES ?= 8
 SIGNOFF ?= signoff
 
-.PHONY: all bench mutants fourstate ci signoff pictures clean
+.PHONY: all bench mutants fourstate ci signoff final-checks pictures clean
 
 all: hru-place
 
@@ -14,6 +14,10 @@ all: hru-place
 -include flow/hru_layer.mk
 -include flow/hru.mk
 -include flow/hru_layer_route.mk
+-include flow/hru_route.mk
+-include flow/handoff.mk
+-include flow/flat.mk
+-include tests/scan.mk
 
 # Run the bench on the RTL
 bench:
@@ -34,7 +38,7 @@ ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: running $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  if $(MAKE) --no-print-directory $$step HRU_VIEWS=build/hru_layer/views_placed; then \
 	    echo "ci: $$step passed"; passed=$$((passed + 1)); \
 	  else \
 	    echo "ci: $$step FAILED"; failed=$$((failed + 1)); \
@@ -42,6 +46,31 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Build both levels to GDS, then run the sign-off command at each level and every own check
+SIGNOFF_STEPS := hru_layer-signoff hru-signoff final-checks hru-clocks flat-timing scan-shift-hru_layer \
+  scan-shift-hru fourstate views
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: running $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    echo "signoff: $$step passed"; passed=$$((passed + 1)); \
+	  else \
+	    echo "signoff: $$step FAILED"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Floorplan, utilization and SLVT checks on the final databases
+final-checks: $(HRU_LAYER_BUILD)/6_final.odb $(HRU_BUILD)/6_final.odb
+	openroad -exit -no_init -no_splash -threads 8 -db $(HRU_LAYER_BUILD)/6_final.odb scripts/check_floorplan.tcl
+	openroad -exit -no_init -no_splash -threads 8 -db $(HRU_LAYER_BUILD)/6_final.odb scripts/slvt_share.tcl
+	openroad -exit -no_init -no_splash -threads 8 -db $(HRU_BUILD)/6_final.odb scripts/check_top_floorplan.tcl
+	FLOW_SETTINGS=$(HRU_FLOW)/settings.tcl openroad -exit -no_init -no_splash -threads 8 \
+	  -db $(HRU_BUILD)/6_final.odb scripts/slvt_share.tcl
 
 clean:
 	rm -rf build/hru build/hru_layer build/signoff build/model

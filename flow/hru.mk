@@ -2,8 +2,13 @@
 
 HRU_BUILD := build/hru
 HRU_FLOW := flow/hru
-HRU_VIEWS := build/hru_layer/views
 HRU_LAYER_PLACED ?= build/hru_layer/4_stitch.odb
+
+# Partition views
+# The top is built on the routed partition's views. CI stops the partition at placement, so it sets HRU_VIEWS to
+# the folder of views written from the placed partition with an ideal clock.
+HRU_VIEWS ?= build/hru_layer/views
+HRU_PLACED_VIEWS := build/hru_layer/views_placed
 HRU_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
 
 # Runs repeat exactly only at a fixed thread count.
@@ -42,6 +47,7 @@ hru-place: $(HRU_BUILD)/4_stitch.odb
 hru-stitch: $(HRU_BUILD)/4_stitch.odb
 
 # Partition views, one session a corner
+ifeq ($(HRU_VIEWS),$(HRU_PLACED_VIEWS))
 $(HRU_VIEW_FILES) &: $(HRU_LAYER_PLACED) $(HRU_FLOW)/partition_views.tcl
 	mkdir -p $(HRU_VIEWS) $(HRU_BUILD)/logs
 	for corner in SS TT FF; do \
@@ -49,6 +55,10 @@ $(HRU_VIEW_FILES) &: $(HRU_LAYER_PLACED) $(HRU_FLOW)/partition_views.tcl
 	    openroad -exit -no_init -no_splash -threads $(HRU_THREADS) $(HRU_FLOW)/partition_views.tcl \
 	    2>&1 | tee $(HRU_BUILD)/logs/views_$$corner.log; \
 	done
+else
+$(HRU_VIEW_FILES) &: $(HRU_LAYER_BUILD)/6_views.done
+	test -f $(HRU_VIEWS)/hru_layer.lef
+endif
 
 # Synthesis with the partition as a black box
 $(HRU_BUILD)/1_synth.v: $(HRU_RTL) design.json $(HRU_FLOW)/config.mk $(HRU_FLOW)/synth_canonicalize.tcl \
@@ -85,7 +95,7 @@ $(HRU_BUILD)/4_stitch.odb: $(HRU_BUILD)/4_place.odb $(HRU_FLOW)/stitch.tcl flow/
 
 # Checks
 hru-early: $(HRU_BUILD)/4_stitch.odb $(HRU_VIEW_FILES)
-	signoff run signoff/hru.toml --early $(HRU_BUILD)/4_stitch.odb --out build/signoff/hru.early
+	$(SIGNOFF) run signoff/hru.toml -D views=$(HRU_VIEWS) --early $(HRU_BUILD)/4_stitch.odb --out build/signoff/hru.early
 
 hru-check: $(HRU_BUILD)/4_stitch.odb
 	openroad -exit -no_init -no_splash -threads $(HRU_THREADS) -db $(HRU_BUILD)/4_stitch.odb \
@@ -96,4 +106,4 @@ hru-check: $(HRU_BUILD)/4_stitch.odb
 hru-ci: hru-early hru-check
 
 hru-clean:
-	rm -rf $(HRU_BUILD) $(HRU_VIEWS) build/signoff/hru.early
+	rm -rf $(HRU_BUILD) $(HRU_PLACED_VIEWS) build/signoff/hru.early

@@ -8,7 +8,7 @@ set ::env(ADDITIONAL_LEFS) [list $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $::env(HRU_VIEWS)/hru_layer.lef]
 set libs {}
 foreach vt {LVT RVT SLVT} {
-  lappend libs {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]]
+  lappend libs {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2\[0-2\]*.lib*]]
 }
 set ::env(LIB_FILES) [concat $libs $::env(HRU_VIEWS)/hru_layer_SS.lib]
 set ::env(RESULTS_DIR) $::env(HRU_SYNTH_RESULTS)

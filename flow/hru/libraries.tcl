@@ -3,7 +3,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 foreach vt {LVT RVT SLVT} {
-  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2\[0-2\]*.lib*]] {
     read_liberty $lib
   }
 }

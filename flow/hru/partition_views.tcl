@@ -10,7 +10,7 @@ puts "partition views: $::env(PARTITION_ODB) at $corner"
 # With several corners loaded, write_timing_model gives every view the slow clock-to-output, which hides hold
 # misses at the top, so the make rule starts one session a corner.
 foreach vt {LVT RVT SLVT} {
-  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2\[0-2\]*.lib*]] {
     read_liberty $lib
   }
 }
