@@ -26,6 +26,13 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
   -repair_clock_nets
 
+# Buffer long clock wires
+# The tree builder left one leaf under the table's word clock gate 49 um wide, driven from a corner, whose far
+# pins saw 76 ps of slew at TT once routed. Buffering clock wires over 50 um mends it and moves about a hundred
+# register clocks by up to 27 ps. A 30 or 40 um limit also splits nets higher in the tree, which moved most
+# registers and put port registers 70 ps off their mean.
+repair_clock_nets -max_wire_length $clock_max_wire
+
 # Collect the leaves of the ungated tree, nets whose loads include registers, walking from the clock port
 # through buffers and inverters and never through a clock gate
 proc ungated_leaves {port_name} {
@@ -177,7 +184,7 @@ report_stage 5_1_cts_before_repair
 
 # Repair setup, then hold, at both corners
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # Legalize the repair buffers
 detailed_placement

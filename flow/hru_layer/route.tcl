@@ -21,7 +21,7 @@ report_stage 5_1_grt_before_repair
 # Repair slew and capacitance, then setup and hold, with global-route parasitics
 repair_design
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # Legalize the repair buffers and route their nets
 global_route -start_incremental

@@ -13,12 +13,14 @@ set tap_distance 25
 # Instances of each master fill its slots in name order, so bank b and table t land in the same place in
 # every build. A slot is {x y orientation {left bottom right top halo}}. Each mirrored column faces its pins
 # (M4, on the macro's west edge) east into the channel it shares with the next column. Halos are 0 um where
-# macros abut in a column or stand back to back.
+# macros stand back to back or nearly abut in a column. The upper banks stand 0.096 um (two M4 tracks) above the
+# lower ones, because a bank's lowest M4 pin lies 0.048 um above its edge and the spacing rule wants 0.072 um to
+# the next bank's obstruction.
 set macro_slots {
   fakeram7_256x32 {
-    {69.12 44.16 MY {2 0 2 2}}
+    {69.12 44.256 MY {2 0 2 2}}
     {69.12 2.16 MY {2 2 2 0}}
-    {103.68 44.16 R0 {2 0 0 2}}
+    {103.68 44.256 R0 {2 0 0 2}}
     {103.68 2.16 R0 {2 2 0 0}}
   }
   fakeram_256x128 {
@@ -83,11 +85,16 @@ set clock_wire_layer M5
 set clock_routing_layers M4-M6
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_wire 50.0
 set port_arrival_limit 30.0
 
 # Repair after the tree
-# Hold keeps 10 ps in hand, because flat timing at the top reads hold inside a partition a few ps worse.
-set hold_margin 10.0
+# Hold keeps 16 ps in hand, because the flow's global-route parasitics read fast-corner hold about 6 ps better
+# than sign-off's extraction, and flat timing at the top reads hold inside a partition 4 to 6 ps worse again.
+# Every scan hop is a direct QN to SI connection, so nearly every register takes a hold buffer, past the
+# repair's default cap of 20% of the cells.
+set hold_margin 16.0
+set hold_buffer_percent 40
 set repair_setup_margin 10.0
 
 # Routing stage
