@@ -412,4 +412,28 @@ Mode        scan_en   test_mode   Clocks          Use
 ==========  ========  ==========  ==============  ==========================
 
 Shift loads every flop on both clocks. To leave ``shift``, pulse both
-resets with both clocks running before any traffic.
+resets with both clocks running before any traffic. The resets have no
+effect on shifting, because no scan flop has a reset, so ``rst_n`` and
+``presetn`` may be at either level during ``shift``.
+
+The scan flops have an inverting output, so a chain with an odd number of
+flops delivers the complement of the bits that were shifted in. The
+chains of the current layout have these lengths:
+
+===========  ==========================  ========  ===============
+Chains       Clock                       Flops     At ``scan_out``
+===========  ==========================  ========  ===============
+``4l``,      ``clk``, in layer ``l``     733       complement
+``4l + 1``,
+``4l + 2``
+``4l + 3``   ``clk``, in layer ``l``     734       as shifted in
+32, 33       ``clk``, spine              1,045     complement
+34 to 36,    ``clk``, spine              1,046     as shifted in
+38
+37           ``clk``, spine              1,047     complement
+39           ``pclk``, spine             73        complement
+===========  ==========================  ========  ===============
+
+The lengths follow the layout, and the flow's stitching report gives them
+for each build. ``make scan-shift-hru_layer`` and ``make scan-shift-hru``
+check every chain of a netlist against that report.

@@ -1,5 +1,5 @@
-Partition clock tree, routing and first sign-off
-================================================
+Partition clock tree, routing and sign-off
+==========================================
 
 Run R1 takes the placed partition of run L2 through clock tree synthesis,
 global and detailed routing, the final database, the GDS and the timing
@@ -78,7 +78,67 @@ table word clock gate that spans x 101 to 152 um from one buffer. Clusters
 of 20 um made it worse (101.9 ps) and were taken out again. Hold at the fast
 corner is thin (+3.6 ps on a scan path between the gated and ungated
 trees), and flat timing can read it a few ps worse. The mutant draw at the partition level differs from the top's, and
-its survivors need directed tests. Every failing item stands in the pending
+its survivors need directed tests. Every failing item stood in the pending
 list with its figure.
+
+Second pass (run R2)
+--------------------
+
+Run R2 rebuilds the partition from the floorplan with three changes, and
+passes sign-off (``make hru_layer-views hru_layer-gds hru_layer-signoff``,
+then ``signoff run signoff/hru_layer.toml --record``).
+
+The upper banks stand at y = 44.256 um, two M4 tracks above the lower ones,
+so the lowest M4 pins clear the lower banks' obstruction. Detailed routing
+ended with no marker::
+
+  Completing 100% with 0 violations.
+
+The wide leaf under the table's word clock gate is split by
+``repair_clock_nets -max_wire_length 50`` right after the tree. It inserted
+16 buffers in 15 nets, and moved about a hundred register clocks by up to
+27 ps on a placement estimate. A limit of 30 um was tried first: it also
+split nets higher in the tree, put the port registers up to 70 ps off their
+mean, and hold repair then ran out of buffers, so that run was stopped at
+the clock tree stage.
+
+Hold repair keeps 16 ps in hand (10 ps in R1), because sign-off's extraction
+read fast-corner hold about 6 ps worse than the flow's global-route
+parasitics, and flat timing reads a partition's hold a few ps worse again.
+Nearly every scan hop is a direct QN to SI connection and takes a buffer, so
+the repair's buffer cap is raised to 40% of the cells (3,221 hold buffers
+after the tree, 70 more after global route).
+
+==========================  ================  ================  =========
+Figure                      R1                R2                Limit
+==========================  ================  ================  =========
+router markers              2                 0                 0
+setup slack (SS)            +83.2 ps          +76.3 ps          0
+hold slack (FF)             +3.6 ps           +9.3 ps           0
+clock slew (TT)             76.4 ps           54.7 ps           60 ps
+clock latency, skew (SS)    278.9, 57.8 ps    284.5, 49.5 ps
+port registers off mean     9.6 ps            9.8 ps            30 ps
+IR drop                     0.48%             0.40%             0.5%
+power (workload)            35.4 mW           35.4 mW
+cells placed                17,317            17,561
+cell area                   2,420 um2         2,437 um2
+utilization                 43.2%             43.3%             50% (own
+                                                                target)
+mutants                     25 of 30          28 of 30          85%
+sign-off verdict            FAIL              PASS
+==========================  ================  ================  =========
+
+The sign-off run of R2 ends::
+
+  SIGNOFF PASS hru_layer: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are in ``signoff.csv``. Global routing had no overflow (M2
+16.8%, M3 19.5%, M4 8.8%, M5 3.8%, M6 6.2%). The deck ran on 36 of the die's
+162 windows, as the command draws them, and the SRAMs are black boxes in
+DRC and LVS. The scan shift simulation of the R2 netlist shifts all four
+chains (733, 733, 733 and 734 flops) with no wrong bit. Utilization stays
+under the 50% target because the logic is smaller than its estimate. The
+outline that 50% would give (about 164 x 82 um) cannot hold the 84 um table
+macro, so 176.04 x 88.02 um is the smallest 2:1 outline for this content.
 
 .. image:: images/hru_layer_routed.png

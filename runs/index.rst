@@ -4,7 +4,7 @@ Runs
 Each run that decided something has a record in this folder. Physical runs
 are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 35 ps setup
 uncertainty and the SRAMs' 10% derate, and with ideal clocks, since no clock
-tree is built yet, except in run R1. Slack figures marked "flow view" leave ``scan_en`` and
+tree is built yet, except in runs R1 and R2. Slack figures marked "flow view" leave ``scan_en`` and
 ``scan_mode`` free, as the flow does so that repair sees the shift paths.
 The "sign-off view" holds them by case analysis, as the sign-off modes do.
 
@@ -24,6 +24,11 @@ L2     partition, stitched         +56.4 flow  0         +11.5   0 (trial   not 
 R1     partition, routed, GDS      +83.2       0         +3.6    0          2 router  43.2%  2,420
        (from L2), extracted,                                                markers,
        SS and FF                                                            DRC 0
+R2     partition, routed, GDS      +76.3       0         +9.3    0          0 router  43.3%  2,437
+       (bank gap, clock                                                     markers,
+       wire limit), extracted,                                              DRC 0
+       SS and FF, sign-off
+       PASS
 T1     top, placement              -2,955      -5,910    +40.3   not run    not run   n/a    spine 4,130
 T2     top, stitched placement     +1.1        0         +32.8   0          not run   n/a    spine 4,632
 =====  ==========================  ==========  ========  ======  =========  ========  =====  ===============
@@ -53,7 +58,7 @@ Records
 * Cell counts and the walker count (runs L1, L2 and T2)
 * Partition placement (runs L1 and L2)
 * Top placement (runs T1 and T2)
-* Partition clock tree, routing and first sign-off (run R1)
+* Partition clock tree, routing and sign-off (runs R1 and R2)
 * Bench and mutants (runs B1 and M1)
 * Four-state reset simulation (run F1)
 
