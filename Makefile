@@ -87,3 +87,6 @@ pictures:
 	convert build/pictures/hru_placed.png -resize 360x runs/images/hru_placed_small.png
 	klayout -zz -rd gds=build/hru_layer/6_final.gds -rd png=build/pictures/hru_layer_routed.png -r scripts/gds_picture.py
 	convert build/pictures/hru_layer_routed.png -resize 800x -colors 64 runs/images/hru_layer_routed.png
+	klayout -zz -rd gds=build/hru/6_final.gds -rd png=build/pictures/hru_routed.png -r scripts/gds_picture.py
+	convert build/pictures/hru_routed.png -resize 800x -colors 64 runs/images/hru_routed.png
+	convert build/pictures/hru_routed.png -resize 360x -colors 64 runs/images/hru_routed_small.png

@@ -150,7 +150,38 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "Checked the keep-out at [microns $x1] [microns $y1] [microns $x2] [microns $y2]"
+# Check the signal wires too, once the design is routed. A wire or via whose box reaches into the keep-out
+# fails, whatever its layer, because signals stop at M7 and the keep-out blocks M1 to M7.
+set routed 0
+set intruders 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  incr routed
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin $wire
+  set found 0
+  while {!$found && [$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      if {[overlaps [$shape cget -shape] $x1 $y1 $x2 $y2]} {
+        set found 1
+        break
+      }
+    }
+  }
+  if {$found} {
+    incr intruders
+    if {$intruders <= 5} {
+      fail "[$net getName] is routed through the keep-out"
+    }
+  }
+}
+if {$intruders > 5} {
+  fail "[expr {$intruders - 5}] more nets are routed through the keep-out"
+}
+puts "Checked the keep-out at [microns $x1] [microns $y1] [microns $x2] [microns $y2], with $routed routed nets"
 
 # Ports
 # Every port is on the spine's stretch of the north or south edge, on a track of the pin layer. On the north

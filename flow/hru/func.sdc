@@ -86,8 +86,10 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[39]}]
 # rst_n and presetn are asynchronous at the pins and are synchronized inside. The zero input delays give the
 # timer a launch clock. Bound every path from the pins to one clk period, which also covers the gate of rst_n
 # on hit_ready, road_ready and trk_valid, and drop the hold check, because the synchronizers absorb the release.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$apb 0 [get_ports presetn]
+# The pins take their clocks without a reference register, because OpenSTA adds that register's latency to
+# the launch even where the bound ignores clock latency, which would charge the whole tree to these paths.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay -ignore_clock_latency 1111 -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 # presetn also holds apb_pready and apb_pslverr low through a gate. Bound that path to one pclk period, of

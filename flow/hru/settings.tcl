@@ -56,6 +56,32 @@ set apb_first_chain 39
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7
+set clock_routing_layers M4-M7
+set routing_adjustment 0.25
+
+# Detailed routing starts only when global route leaves no worse slack than these (ps), at either corner.
+set route_setup_floor -20.0
+set route_hold_floor -5.0
 
 # Targets
 set slvt_limit 25.0
+
+# Clock tree
+# The trunk runs down the spine axis from a root buffer near the clk pin. Trunk and tap buffers are strong
+# enough to drive a channel's length of wire with a sharp edge. The platform estimates clock wires at a flat
+# 51 ohm/um, so every estimate after the tree uses M5's own RC.
+set clock_wire_layer M5
+set trunk_buffer BUFx12_ASAP7_75t_L
+set trunk_root_depth 6.0
+set trunk_keepout_gap 2.16
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set port_arrival_limit 30.0
+
+# Repair after the tree
+# Port paths count from a reference register's clock, which gets no reconvergence credit, so every input
+# needs hold delay for the derates on the whole insertion. The stock cap of 20% new buffers is too low for that.
+set hold_margin 15.0
+set hold_buffer_percent 40
+set repair_setup_margin 10.0

@@ -53,8 +53,10 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # rst_n and presetn stay asynchronous in shift. The zero input delays give the timer a launch clock. Bound every
 # path from the pins, also through their gates on the ready, valid and APB outputs, to one shift period, and drop
 # the hold check, because the synchronizers absorb the release.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$apb 0 [get_ports presetn]
+# The pins take their clocks without a reference register, because OpenSTA adds that register's latency to
+# the launch even where the bound ignores clock latency, which would charge the whole tree to these paths.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
