@@ -49,11 +49,11 @@ $(HRU_BUILD)/6_final.gds: $(HRU_BUILD)/6_final.def $(HRU_LAYER_GDS) $(HRU_VIEWS)
 	    $(foreach vt,L R SL,$(HRU_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(HRU_VIEWS)/hru_layer.lef
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=hru -rd in_def=$(HRU_BUILD)/6_final.def \
 	  -rd in_files="$(foreach vt,L R SL,$(HRU_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(HRU_LAYER_GDS)" \
-	  -rd seal_file= -rd layer_map= -rd out_file=$@.tmp -rd tech_file=$(HRU_BUILD)/objects/klayout.lyt \
+	  -rd seal_file= -rd layer_map= -rd out_file=$(HRU_BUILD)/6_final_stream.gds -rd tech_file=$(HRU_BUILD)/objects/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(HRU_BUILD)/logs/6_gds.log
 	! grep -q '\[ERROR\]' $(HRU_BUILD)/logs/6_gds.log
-	klayout -zz -rd gds=$@.tmp -r scripts/check_gds.py 2>&1 | tee $(HRU_BUILD)/logs/6_gds_check.log
-	mv $@.tmp $@
+	klayout -zz -rd gds=$(HRU_BUILD)/6_final_stream.gds -r scripts/check_gds.py 2>&1 | tee $(HRU_BUILD)/logs/6_gds_check.log
+	mv $(HRU_BUILD)/6_final_stream.gds $@
 
 # Clock arrivals on the final layout
 hru-clocks: $(HRU_FINAL_FILES) scripts/clock_report.tcl
