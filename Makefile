@@ -88,5 +88,6 @@ pictures:
 	klayout -zz -rd gds=build/hru_layer/6_final.gds -rd png=build/pictures/hru_layer_routed.png -r scripts/gds_picture.py
 	convert build/pictures/hru_layer_routed.png -resize 800x -colors 64 runs/images/hru_layer_routed.png
 	klayout -zz -rd gds=build/hru/6_final.gds -rd png=build/pictures/hru_routed.png -r scripts/gds_picture.py
-	convert build/pictures/hru_routed.png -resize 800x -colors 64 runs/images/hru_routed.png
-	convert build/pictures/hru_routed.png -resize 360x -colors 64 runs/images/hru_routed_small.png
+	convert build/pictures/hru_routed.png -trim +repage build/pictures/hru_routed_trim.png
+	convert build/pictures/hru_routed_trim.png -resize 800x -colors 64 runs/images/hru_routed.png
+	convert build/pictures/hru_routed_trim.png -resize 360x -colors 64 runs/images/hru_routed_small.png

@@ -227,3 +227,11 @@ sources.VSS = [
   ["M9", 356.4, 356.88], ["M9", 356.4, 362.88], ["M9", 356.4, 368.88], ["M9", 365.04, 356.88], ["M9", 365.04, 362.88], ["M9", 365.04, 368.88],
   ["M9", 408.24, 356.88], ["M9", 408.24, 362.88], ["M9", 408.24, 368.88], ["M9", 416.88, 356.88], ["M9", 416.88, 362.88], ["M9", 416.88, 368.88],
 ]
+
+# Unused APB bits
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+         "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
+         "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-aligned, so the byte-address bits [1:0] are ignored, and every writable register is at most 16 bits wide at [15:0]"

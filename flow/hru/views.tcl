@@ -18,7 +18,7 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $::env(HRU_VIEWS)/hru_layer_$corner.lib
 read_db $build/6_final.odb
-read_constraints $flow/views.sdc
+read_sdc $flow/views.sdc
 read_spef $build/6_final.spef
 
 # Write the timing model
