@@ -9,7 +9,8 @@ Views
 -----
 
 ``make views`` builds the hand-off views of the assembled unit and of the
-partition from the committed sources. None of them is committed.
+partition from the committed sources, under ``build/handoff``. None of
+them is committed.
 
 =========================  ===================================================
 View                       Contents
@@ -18,8 +19,12 @@ GDS                        assembled unit, partitions included
 LEF                        abstract of the unit and of ``hru_layer``
 Liberty                    timing model of each level, one file a corner
 Netlist                    final Verilog netlist of each level
-SPEF                       extracted parasitics of each level and corner
-SDC                        constraints of each mode (``func``, ``shift``)
+SPEF                       extracted parasitics of each level, one file
+                           for every corner (the kit has one set of
+                           extraction rules)
+SDC                        constraints of each mode (``func``, ``shift``),
+                           with the port budgets resolved to plain
+                           numbers on the routed layout
 Pin order                  north and south edges of the unit, west edge of
                            the partition master
 =========================  ===================================================
@@ -59,8 +64,21 @@ Ports               Clock   Budget     Meaning
 ``apb_*``           pclk    4 ns       input and output delay
 ==================  ======  =========  ======================================
 
-The insertion delay of each interface is measured after clock tree
-synthesis. The clock tree has not been built yet, so no figure is given.
+The unit's insertion delay, from its clock pin to the mean of its
+registers, was measured on the extracted layout of run T4. Every
+interface's budget counts from this mean, so the chip's tree can treat it
+as one sink of this delay on each clock.
+
+=======  ======  ==========  ==========
+Clock    Ports   SS (ps)     FF (ps)
+=======  ======  ==========  ==========
+clk      all     550.1       333.3
+pclk     all     86.0        49.7
+=======  ======  ==========  ==========
+
+In that layout the port registers of the hit links, the road input and
+the fitter lie up to 57.5 ps (SS) from the ``clk`` mean, against the 30 ps
+that the budgets assume, so their figures still change.
 
 The project budgets the other top ports itself, from the same mean arrival:
 

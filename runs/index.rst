@@ -4,7 +4,7 @@ Runs
 Each run that decided something has a record in this folder. Physical runs
 are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 35 ps setup
 uncertainty and the SRAMs' 10% derate, and with ideal clocks, since no clock
-tree is built yet, except in runs R1 and R2. Slack figures marked "flow view" leave ``scan_en`` and
+tree is built yet, except in runs R1, R2 and T4. Slack figures marked "flow view" leave ``scan_en`` and
 ``scan_mode`` free, as the flow does so that repair sees the shift paths.
 The "sign-off view" holds them by case analysis, as the sign-off modes do.
 
@@ -31,6 +31,11 @@ R2     partition, routed, GDS      +76.3       0         +9.3    0          0 ro
        PASS
 T1     top, placement              -2,955      -5,910    +40.3   not run    not run   n/a    spine 4,130
 T2     top, stitched placement     +1.1        0         +32.8   0          not run   n/a    spine 4,632
+T3     top, stitched placement     +0.35       0         +29.7   not run    not run   n/a    spine 4,632
+       on the views of R2
+T4     top, routed, GDS, from T3,  -3.4        -3.4      -14.3   0          0 router  n/a    spine 5,557
+       extracted, SS and FF;                                                markers,
+       sign-off FAIL                                                        DRC 0
 =====  ==========================  ==========  ========  ======  =========  ========  =====  ===============
 
 Function runs
@@ -50,6 +55,18 @@ F1     ``make fourstate`` (Icarus, four states)     no control output unknown af
 C1     ``make ci`` on a clean clone of commit       3 passed, 0 failed in 28 minutes;
        e24ebf6, with an empty ``build/``            B1, M1, L2 and T2 figures repeat
                                                     exactly
+M2     ``make mutants`` after the bench's new       lines 99.7%, branches 99.7%,
+       checks (in run C2)                           mutants 29 of 30 and 19 of 20
+C2     ``make ci`` on a clean clone of commit       4 passed, 0 failed in 16.5
+       f016988, with an empty ``build/``            minutes
+C3     ``make hru_layer-ci hru-ci`` on a clean      both pass
+       clone of commit 5a3ff6e
+S1     ``make scan-shift-hru_layer                  every chain of R2 and T4 shifts
+       scan-shift-hru``                             with no wrong bit
+X1     ``make flat-timing`` on R2 and T4            every partition boundary met;
+                                                    unit hold -14.4 ps (FF), top
+                                                    port setup -21.4 ps (SS), 856
+                                                    unconstrained in ``shift``
 =====  ===========================================  =================================
 
 Records
@@ -61,7 +78,11 @@ Records
 * Partition clock tree, routing and sign-off (runs R1 and R2)
 * Bench and mutants (runs B1 and M1)
 * Four-state reset simulation (run F1)
+* Top clock tree, routing and sign-off (runs T3 and T4)
+* Flat timing of the assembled unit (run X1)
+* Scan shift simulation (run S1)
 
-The pictures in ``images/`` are drawn by ``make pictures``
-(``scripts/layout_picture.tcl``) from the databases of run C1, which equal
-those of runs L2 and T2.
+The pictures in ``images/`` are drawn by ``make pictures``: the placed
+ones (``scripts/layout_picture.tcl``) from the databases of run C1, which
+equal those of runs L2 and T2, and the routed ones
+(``scripts/gds_picture.py``) from the GDS of runs R2 and T4.
