@@ -20,7 +20,10 @@ pins, and every miss stands in `signoff/pending`.
 ## Targets and results
 
 Figures come from the runs named in the last column. The run table and a
-record of each run are in `runs/`.
+record of each run are in `runs/`. Runs R2, T3, T4, X1 and S1 were built by
+the flow as committed in 560315d. Later commits change only documents, the
+reading of the top's view constraints and the sign-off configuration's list
+of unused inputs.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
