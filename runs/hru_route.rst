@@ -86,7 +86,12 @@ address bits [1:0] and write data bits [31:16], which the interface
 description leaves unused. They are now listed under ``[[allow]]`` with
 that reason, and a second run of the structure check passed. The record
 check fails until a run writes the top's figures, so the sign-off run was
-repeated with ``--record``.
+repeated with ``--record`` and the new list of unused inputs. It ends with
+every miss on the pending list::
+
+  SIGNOFF OPEN hru (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures, equal to the first run's, are in ``signoff.csv``.
 
 The keep-out check on the routed database found no cell, row, strap or
 wire in the keep-out, and it was seen to fail on a bad input: with the

@@ -61,6 +61,8 @@ C2     ``make ci`` on a clean clone of commit       4 passed, 0 failed in 16.5
        f016988, with an empty ``build/``            minutes
 C3     ``make hru_layer-ci hru-ci`` on a clean      both pass
        clone of commit 5a3ff6e
+C4     ``make ci`` on a clean clone of commit       4 passed, 0 failed in 22 minutes,
+       bf448b5, with an empty ``build/``            beside a sign-off run
 S1     ``make scan-shift-hru_layer                  every chain of R2 and T4 shifts
        scan-shift-hru``                             with no wrong bit
 X1     ``make flat-timing`` on R2 and T4            every partition boundary met;

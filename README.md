@@ -12,7 +12,8 @@ keep-out on the spine.
 
 The partition is signed off: `signoff run signoff/hru_layer.toml` ends in
 SIGNOFF PASS on run R2. The top is routed to GDS (run T4) with no router
-marker and passes DRC, LVS, IR drop and power, but it is not signed off. It
+marker and passes DRC, LVS, IR drop and power, but it is not signed off:
+its sign-off run ends in SIGNOFF OPEN. It
 misses hold at the fast corner by 14.3 ps on 48 endpoints, one output by
 3.4 ps, the port-register clock spread by 2 ps and the slew limit on 15
 pins, and every miss stands in `signoff/pending`.
