@@ -56,3 +56,7 @@ min = 6.0
 [[goal]]
 figure = "bench_max_road_latency_cycles"   # road accepted to first hit out, no contention
 max = 13
+
+[[goal]]
+figure = "die_area_um2"            # 423.36 x 390.42 um: two partition columns, the 60.48 um spine, 7.02 um channels
+max = 165288.3

@@ -24,3 +24,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+[[goal]]
+figure = "die_area_um2"            # outline 176.04 x 88.02 um, the smallest 2:1 outline on the row grid that holds the table macro
+max = 15495.1
