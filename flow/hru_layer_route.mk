@@ -12,7 +12,8 @@ hru_layer-gds: $(HRU_LAYER_BUILD)/6_final.gds
 hru_layer-views: $(HRU_LAYER_BUILD)/6_views.done
 
 # Clock tree
-$(HRU_LAYER_BUILD)/5_1_cts.odb: $(HRU_LAYER_BUILD)/4_stitch.odb $(HRU_LAYER_FLOW)/cts.tcl $(HRU_LAYER_ROUTE_COMMON)
+$(HRU_LAYER_BUILD)/5_1_cts.odb: $(HRU_LAYER_BUILD)/4_stitch.odb $(HRU_LAYER_FLOW)/cts.tcl flow/common/scan.tcl \
+    $(HRU_LAYER_ROUTE_COMMON)
 	$(call HRU_LAYER_RUN,$(HRU_LAYER_FLOW)/cts.tcl,5_1_cts)
 
 # Global and detailed routing, then fill

@@ -255,3 +255,307 @@ proc buffer_port {port_name master_name} {
   $buffer setPlacementStatus PLACED
   return $buffer
 }
+
+# Restitch by clock tree
+# Once the tree is built, the flops of one clock are chained again in the order of a walk down the tree, so
+# that consecutive flops share a leaf wherever the chain lengths allow. Flops on a leaf go in nearest-neighbour
+# order, and the subtrees below a net in nearest-centroid order. Each chain keeps its ports and the buffers in
+# front of them. A synchronizer's stages stay together, first stage ahead, so that no chain ends on one.
+proc restitch_by_clock {clock_port in_port out_port first count} {
+  set block [ord::get_db_block]
+
+  # Collect the flops, and pair each synchronizer's stages
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst] && [clock_root [$inst findITerm CLK]] eq $clock_port} {
+      lappend flops $inst
+    }
+  }
+  set second [dict create]
+  foreach inst $flops {
+    if {[regexp {^(.*)/stage1[^/]*$} [$inst getName] -> prefix]} {
+      set partners {}
+      foreach other $flops {
+        if {$other ne $inst && [string first $prefix/ [$other getName]] == 0} {
+          lappend partners [$other getName]
+        }
+      }
+      if {[llength $partners] != 1} {
+        error "restitch: [$inst getName] has [llength $partners] second stages"
+      }
+      dict set second [$inst getName] [$block findInst [lindex $partners 0]]
+    }
+  }
+  set paired [lmap inst [dict values $second] {$inst getName}]
+  set units [dict create]
+  foreach inst $flops {
+    if {[$inst getName] in $paired} continue
+    set unit [list $inst]
+    if {[dict exists $second [$inst getName]]} {
+      lappend unit [dict get $second [$inst getName]]
+    }
+    dict lappend units [[[$inst findITerm CLK] getNet] getName] $unit
+  }
+
+  # Find each chain's head net and tail pin before the old chains go
+  set heads {}
+  set tails {}
+  for {set index 0} {$index < $count} {incr index} {
+    set chain [expr {$first + $index}]
+    lappend heads [chain_head [port_net ${in_port}\[$chain\]]]
+    lappend tails [chain_tail [$block findBTerm ${out_port}\[$chain\]]]
+  }
+
+  # Take the old chains apart, and the buffers that served them alone
+  set old_nets {}
+  foreach inst $flops {
+    set scan_input [$inst findITerm SI]
+    if {[$scan_input getNet] ne "NULL"} {
+      lappend old_nets [$scan_input getNet]
+    }
+    $scan_input disconnect
+  }
+  foreach tail $tails {
+    if {[$tail getNet] ne "NULL"} {
+      lappend old_nets [$tail getNet]
+    }
+    $tail disconnect
+  }
+  set removed 0
+  foreach net [lsort -unique $old_nets] {
+    incr removed [remove_dead_buffers $net $heads]
+  }
+
+  # Order the flops by a walk down the tree
+  set root [[$block findBTerm $clock_port] getNet]
+  lassign [net_point $root] x y
+  set order [tree_order $root $units x y]
+  set total [llength [concat {*}$order]]
+  if {$total != [llength $flops]} {
+    error "restitch: the walk down the tree from $clock_port reached $total of [llength $flops] flops"
+  }
+
+  # Cut the order into chains and connect them
+  set lengths {}
+  set position 0
+  set done 0
+  for {set index 0} {$index < $count} {incr index} {
+    set limit [expr {$index == $count - 1 ? $total : ($index + 1) * $total / $count}]
+    set previous [lindex $heads $index]
+    set length 0
+    while {$position < [llength $order] && ($length == 0 || $done + [llength [lindex $order $position]] <= $limit)} {
+      foreach flop [lindex $order $position] {
+        [$flop findITerm SI] connect $previous
+        set output [$flop findITerm QN]
+        if {[$output getNet] eq "NULL"} {
+          $output connect [odb::dbNet_create $block [$flop getName]_qn]
+        }
+        set previous [$output getNet]
+        incr length
+        incr done
+      }
+      incr position
+    }
+    [lindex $tails $index] connect $previous
+    lappend lengths $length
+  }
+  puts "restitch: $clock_port chains from $first: $lengths, $removed scan buffers removed"
+  return $lengths
+}
+
+# Net that feeds a chain's first flop: the port's net, or the output of the port buffer
+proc chain_head {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    if {[[$iterm getMTerm] getName] eq "SI" && [is_scan_flop [$iterm getInst]]} {
+      return $net
+    }
+  }
+  if {[llength $loads] != 1 || ![is_single_buffer [[lindex $loads 0] getInst]]} {
+    error "restitch: [$net getName] feeds neither a scan input nor a port buffer"
+  }
+  [single_output [[lindex $loads 0] getInst]] getNet
+}
+
+# Pin that reads a chain's last flop: the port itself, or the input of the port buffer
+proc chain_tail {bterm} {
+  lassign [net_driver [$bterm getNet]] kind driver
+  if {$kind ne "pin"} {
+    error "restitch: [$bterm getName] has no driving pin"
+  }
+  if {[is_single_buffer [$driver getInst]]} {
+    return [single_input [$driver getInst]]
+  }
+  if {![is_scan_flop [$driver getInst]]} {
+    error "restitch: [$bterm getName] is driven by [[$driver getInst] getName], neither a flop nor a buffer"
+  }
+  return $bterm
+}
+
+proc is_single_buffer {inst} {
+  set master [$inst getMaster]
+  expr {![$master isBlock] && ![$master isSequential] && [string match BUF* [$master getName]]}
+}
+
+proc single_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getSigType] eq "SIGNAL"} {
+      return $iterm
+    }
+  }
+  error "restitch: [$inst getName] has no input"
+}
+
+proc single_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getSigType] eq "SIGNAL"} {
+      return $iterm
+    }
+  }
+  error "restitch: [$inst getName] has no output"
+}
+
+# Remove buffers left with no load, walking back from a net, and return how many went
+proc remove_dead_buffers {net kept} {
+  set removed 0
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] || $net in $kept} {
+      return $removed
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return $removed
+      }
+    }
+    lassign [net_driver $net] kind driver
+    if {$kind ne "pin" || ![is_single_buffer [$driver getInst]]} {
+      return $removed
+    }
+    set buffer [$driver getInst]
+    set input [[single_input $buffer] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
+  return $removed
+}
+
+# Location of a net's driver, or of its first pin, in database units
+proc net_point {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      return [list $x $y]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+  }
+  error "restitch: [$net getName] has no pins"
+}
+
+# Buffers, inverters and clock gates carry the tree down
+proc is_clock_cell {inst} {
+  set name [[$inst getMaster] getName]
+  expr {![[$inst getMaster] isBlock] && ([string match BUF* $name] || [string match INV* $name] || [string match ICG* $name])}
+}
+
+proc unit_point {unit} {
+  lassign [[lindex $unit 0] getLocation] x y
+  return [list $x $y]
+}
+
+# Units below a clock net in walk order, starting from the point in the named variables, which is left at
+# the last unit
+proc tree_order {net units x_name y_name} {
+  upvar $x_name x
+  upvar $y_name y
+
+  # Gather the leaf's own units and the subtrees below it
+  set items {}
+  if {[dict exists $units [$net getName]]} {
+    foreach unit [dict get $units [$net getName]] {
+      lassign [unit_point $unit] ux uy
+      lappend items [list unit $unit $ux $uy]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![is_clock_cell $inst]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set centroid [subtree_centroid [$output getNet] $units]
+        if {[llength $centroid]} {
+          lappend items [list tree [$output getNet] {*}$centroid]
+        }
+      }
+    }
+  }
+
+  # Visit them nearest first
+  set order {}
+  while {[llength $items]} {
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach item $items {
+      set distance [expr {abs([lindex $item 2] - $x) + abs([lindex $item 3] - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $items $best] kind value
+    set items [lreplace $items $best $best]
+    if {$kind eq "unit"} {
+      lappend order $value
+      lassign [unit_point $value] x y
+    } else {
+      lappend order {*}[tree_order $value $units x y]
+    }
+  }
+  return $order
+}
+
+# Mean place of the units below a net, or an empty list if there are none
+proc subtree_centroid {net units} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set found 0
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $units [$current getName]]} {
+      foreach unit [dict get $units [$current getName]] {
+        lassign [unit_point $unit] ux uy
+        set sum_x [expr {$sum_x + $ux}]
+        set sum_y [expr {$sum_y + $uy}]
+        incr found
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![is_clock_cell $inst]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  if {$found == 0} {
+    return {}
+  }
+  list [expr {$sum_x / $found}] [expr {$sum_y / $found}]
+}

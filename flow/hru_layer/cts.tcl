@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/../common/session.tcl
+source $flow_dir/../common/scan.tcl
 source $flow_dir/corners.tcl
 source $flow_dir/settings.tcl
 
@@ -173,6 +174,15 @@ foreach pin $sram_clocks {
 }
 
 # Legalize the tree buffers
+detailed_placement
+estimate_parasitics -placement
+
+# Restitch the chains down the tree
+# Chains stitched by location hop between leaves on most flops, and each such hop took a hold buffer. In the
+# order of the tree, nine hops in ten stay on one leaf.
+restitch_by_clock $scan_clock $scan_in_port $scan_out_port 0 $scan_chains
+estimate_parasitics -placement
+repair_design
 detailed_placement
 estimate_parasitics -placement
 
