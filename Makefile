@@ -6,7 +6,7 @@ SHELL := /bin/bash
 NUM_CORES ?= 8
 SIGNOFF ?= signoff
 
-.PHONY: all bench mutants fourstate ci signoff final-checks pictures clean
+.PHONY: all bench mutants fourstate proofs ci signoff final-checks pictures clean
 
 all: hru-place
 
@@ -18,6 +18,7 @@ all: hru-place
 -include flow/handoff.mk
 -include flow/flat.mk
 -include tests/scan.mk
+-include flow/eco_source.mk
 
 # Run the bench on the RTL
 bench:
@@ -31,8 +32,14 @@ mutants:
 fourstate:
 	tests/fourstate.sh
 
+# Prove the registered port enable against the reset chain
+proofs:
+	mkdir -p build/proofs
+	sby -f tests/port_enable.sby -d build/proofs/port_enable 2>&1 | tee build/proofs/port_enable.log
+	grep -q 'DONE (PASS' build/proofs/port_enable.log
+
 # Run what CI runs, step by step, and count the steps
-CI_STEPS := mutants fourstate hru_layer-ci hru-ci
+CI_STEPS := mutants fourstate proofs hru_layer-ci hru-ci
 
 ci:
 	@passed=0; failed=0; \
@@ -49,7 +56,7 @@ ci:
 
 # Build both levels to GDS, then run the sign-off command at each level and every own check
 SIGNOFF_STEPS := hru_layer-signoff hru-signoff final-checks hru-clocks flat-timing scan-shift-hru_layer \
-  scan-shift-hru fourstate views
+  scan-shift-hru fourstate proofs views
 
 signoff:
 	@passed=0; failed=0; \

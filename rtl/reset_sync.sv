@@ -27,6 +27,7 @@ module reset_sync (
   logic       cfg_sync_n;
   logic       cfg_stage1;
   logic       cfg_stage2;
+  logic       port_ready;
 
   // Synchronize the core reset
   sync_cell u_core_sync (
@@ -71,7 +72,14 @@ module reset_sync (
   // Hold the north ports and trk_valid off until the core is ready.
   // Every stage of the reset path takes part, so that nothing is accepted
   // between the rst_n pin rising and the synchronous reset arriving.
-  assign port_enable = core_quiet && core_ready;
+  // port_ready holds every term but the synchronizer's output a cycle
+  // ahead, from the same next states, so that the ports see one gate
+  // after the synchronizer instead of the whole reset chain.
+  always_ff @(posedge clk) begin
+    port_ready <= core_sync_n && stretch_done && core_stage && core_rst_n && &layer_up;
+  end
+
+  assign port_enable = core_sync_n && port_ready;
 
   // Synchronize presetn into clk for the configuration registers
   sync_cell u_cfg_sync (
