@@ -86,7 +86,7 @@ $(HRU_BUILD)/3_scan.odb: $(HRU_BUILD)/3_pdn.odb $(HRU_FLOW)/scan.tcl flow/common
 	$(HRU_OPENROAD) $(HRU_FLOW)/scan.tcl 2>&1 | tee $(HRU_BUILD)/logs/3_scan.log
 
 # Placement, timing repair and scan stitching
-$(HRU_BUILD)/4_place.odb: $(HRU_BUILD)/3_scan.odb $(HRU_FLOW)/place.tcl $(HRU_FLOW)/func.sdc \
+$(HRU_BUILD)/4_place.odb: $(HRU_BUILD)/3_scan.odb $(HRU_FLOW)/place.tcl $(HRU_FLOW)/boundary.tcl $(HRU_FLOW)/func.sdc \
     flow/common/session.tcl $(HRU_COMMON)
 	$(HRU_OPENROAD) $(HRU_FLOW)/place.tcl 2>&1 | tee $(HRU_BUILD)/logs/4_place.log
 

@@ -6,21 +6,27 @@ HRU_LAYER_GDS := build/hru_layer/6_final.gds
 HRU_PLATFORM := $(FLOW_HOME)/platforms/asap7
 HRU_FINAL_FILES := $(HRU_BUILD)/6_final.odb $(HRU_BUILD)/6_final.def $(HRU_BUILD)/6_final.v $(HRU_BUILD)/6_final.spef
 
-.PHONY: hru-cts hru-grt hru-route hru-final hru-gds hru-clocks hru-signoff
+.PHONY: hru-cts hru-grt hru-route hru-eco hru-final hru-modes hru-gds hru-clocks hru-signoff
 
 hru-cts: $(HRU_BUILD)/5_1_cts.odb
 hru-grt: $(HRU_BUILD)/5_1_grt.odb
 hru-route: $(HRU_BUILD)/5_2_route.odb
+hru-eco: $(HRU_BUILD)/5_3_eco.odb
+hru-modes: $(HRU_BUILD)/6_modes.done
 hru-final: $(HRU_BUILD)/6_final.odb
 hru-gds: $(HRU_BUILD)/6_final.gds
 
 # Clock tree, then setup and hold repair at both corners
-$(HRU_BUILD)/5_1_cts.odb: $(HRU_BUILD)/4_stitch.odb $(HRU_FLOW)/cts.tcl $(HRU_ROUTE_COMMON)
+$(HRU_BUILD)/5_1_cts.odb: $(HRU_BUILD)/4_stitch.odb $(HRU_FLOW)/cts.tcl flow/common/scan.tcl $(HRU_ROUTE_COMMON)
 	mkdir -p $(HRU_BUILD)/logs
 	$(HRU_OPENROAD) $(HRU_FLOW)/cts.tcl 2>&1 | tee $(HRU_BUILD)/logs/5_1_cts.log
 
-# Global routing and repair
-$(HRU_BUILD)/5_1_grt.odb: $(HRU_BUILD)/5_1_cts.odb $(HRU_FLOW)/grt.tcl $(HRU_ROUTE_COMMON)
+# Global routing, and the tree balanced again on its parasitics
+$(HRU_BUILD)/5_1_grt_clock.odb: $(HRU_BUILD)/5_1_cts.odb $(HRU_FLOW)/grt_clock.tcl $(HRU_ROUTE_COMMON)
+	$(HRU_OPENROAD) $(HRU_FLOW)/grt_clock.tcl 2>&1 | tee $(HRU_BUILD)/logs/5_1_grt_clock.log
+
+# Repair on global-route parasitics
+$(HRU_BUILD)/5_1_grt.odb: $(HRU_BUILD)/5_1_grt_clock.odb $(HRU_FLOW)/grt.tcl $(HRU_ROUTE_COMMON)
 	$(HRU_OPENROAD) $(HRU_FLOW)/grt.tcl 2>&1 | tee $(HRU_BUILD)/logs/5_1_grt.log
 
 # Detailed routing, then the keep-out and floorplan check on the routed layout
@@ -33,9 +39,22 @@ $(HRU_BUILD)/5_2_route.odb: $(HRU_BUILD)/5_1_grt.odb $(HRU_FLOW)/route.tcl scrip
 	openroad -exit -no_init -no_splash -threads $(HRU_THREADS) -db $@ scripts/check_top_floorplan.tcl \
 	  2>&1 | tee $(HRU_BUILD)/logs/5_2_check.log || { rm -f $@; exit 1; }
 
+# Repair slew, setup and hold on the extracted parasitics of the routed layout, and route the change
+$(HRU_BUILD)/5_3_eco.odb: $(HRU_BUILD)/5_2_route.odb $(HRU_FLOW)/eco.tcl $(HRU_ROUTE_COMMON)
+	$(HRU_OPENROAD:$(HRU_THREADS)=$(HRU_ROUTE_THREADS)) $(HRU_FLOW)/eco.tcl 2>&1 | tee $(HRU_BUILD)/logs/5_3_eco.log
+	openroad -exit -no_init -no_splash -threads $(HRU_THREADS) -db $@ scripts/check_top_floorplan.tcl \
+	  2>&1 | tee $(HRU_BUILD)/logs/5_3_check.log || { rm -f $@; exit 1; }
+
 # Final database, DEF, netlist and parasitics
-$(HRU_FINAL_FILES) &: $(HRU_BUILD)/5_2_route.odb $(HRU_FLOW)/finish.tcl $(HRU_ROUTE_COMMON)
+$(HRU_FINAL_FILES) &: $(HRU_BUILD)/5_3_eco.odb $(HRU_FLOW)/finish.tcl $(HRU_ROUTE_COMMON)
 	$(HRU_OPENROAD) $(HRU_FLOW)/finish.tcl 2>&1 | tee $(HRU_BUILD)/logs/6_final.log
+
+# Final timing in each mode, read as sign-off reads it
+$(HRU_BUILD)/6_modes.done: $(HRU_FINAL_FILES) $(HRU_FLOW)/modes.tcl $(HRU_FLOW)/shift.sdc
+	for mode in func shift; do \
+	  REPORT_MODE=$$mode $(HRU_OPENROAD) $(HRU_FLOW)/modes.tcl 2>&1 | tee $(HRU_BUILD)/logs/6_modes_$$mode.log; \
+	done
+	touch $@
 
 # Stream the GDS with the partition's own GDS and the cells' GDS merged in
 # The generated .lyt finds its LEFs relative to the DEF's folder, so the DEF is streamed where it lies. The
@@ -62,5 +81,5 @@ hru-clocks: $(HRU_FINAL_FILES) scripts/clock_report.tcl
 	  scripts/clock_report.tcl 2>&1 | tee $(HRU_BUILD)/logs/6_clocks.log
 
 # Sign-off of the routed top
-hru-signoff: $(HRU_BUILD)/6_final.gds $(HRU_LAYER_GDS)
+hru-signoff: $(HRU_BUILD)/6_final.gds $(HRU_BUILD)/6_modes.done $(HRU_LAYER_GDS)
 	$(SIGNOFF) run signoff/hru.toml --out build/signoff/hru.full

@@ -174,3 +174,199 @@ proc report_clock_arrivals {{limit ""}} {
   }
   return $over
 }
+
+# Clock buffers
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Place a clock buffer between two nets, at a point in microns
+proc place_clock_buffer {master_name name input output x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Delay an input pin by one buffer, or take the delay buffer in front of it away again
+proc add_delay {iterm name} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set input [$iterm getNet]
+  set output [clock_net ${name}_net]
+  lassign [$iterm getAvgXY] found x y
+  $iterm disconnect
+  $iterm connect $output
+  place_clock_buffer $::clock_delay_buffer $name $input $output [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+}
+
+proc delay_in_front {iterm} {
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match *_delay_* [[$driver getInst] getName]]} {
+      return [$driver getInst]
+    }
+  }
+  return NULL
+}
+
+proc remove_delay {iterm} {
+  set net [$iterm getNet]
+  set buffer [delay_in_front $iterm]
+  set input [[$buffer findITerm A] getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $iterm connect $input
+}
+
+# Edits to the tree on a routed database go inside an incremental global route, and each round's new buffers
+# are legalized and routed before the next measurement.
+set ::balance_parasitics placement
+set ::balance_open 0
+set ::delay_stage ""
+set ::delay_serial 0
+
+proc begin_clock_edit {} {
+  if {$::balance_parasitics eq "global_routing" && !$::balance_open} {
+    global_route -start_incremental
+    set ::balance_open 1
+  }
+}
+
+proc end_clock_edit {} {
+  if {$::balance_open} {
+    detailed_placement
+    global_route -end_incremental
+    set ::balance_open 0
+  }
+}
+
+# Mean arrival of each branch, each partition and each row's partitions: {key {corner ps}}
+proc branch_arrivals {} {
+  global branch_registers
+  set registers [dict get [register_arrivals] clk]
+  set found [dict create]
+  dict for {branch names} $branch_registers {
+    foreach corner {slow fast} {
+      dict set found $branch $corner [mean [lmap name $names {dict get $registers $name $corner}]]
+    }
+  }
+  set partitions [partition_arrivals]
+  foreach corner {slow fast} {
+    for {set row 0} {$row < 4} {incr row} {
+      set values {}
+      dict for {name corners} $partitions {
+        if {[instance_row [[ord::get_db_block] findInst $name]] == $row} {
+          lappend values [dict get $corners $corner]
+        }
+      }
+      dict set found $row,partition $corner [mean $values]
+    }
+    dict set found latest $corner [tcl::mathfunc::max {*}[lmap branch [dict keys $branch_registers] {
+      dict get $found $branch $corner}]]
+    for {set row 0} {$row < 4} {incr row} {
+      set values {}
+      foreach branch [dict keys $branch_registers] {
+        if {[string match $row,* $branch]} {
+          lappend values [dict get $found $branch $corner]
+        }
+      }
+      dict set found $row,latest $corner [tcl::mathfunc::max {*}$values]
+    }
+  }
+  return $found
+}
+
+# Move branches towards their targets, all at once in rounds. An early branch gets as many buffers as its
+# measured delay per buffer says, less one, while it is early by at least half a buffer. A late branch loses
+# one delay buffer a round while it is late by half a buffer. A step that makes the worse corner's error grow
+# is undone and ends the branch. branches holds {label {input target arrival}}, where the input pin is delayed,
+# and target and arrival name keys of branch_arrivals.
+proc balance {branches} {
+  set state [dict map {label branch} $branches {list 0 0 Inf 20.0 0.0}]
+  set active [dict keys $branches]
+  set report {}
+  while {[llength $active]} {
+    end_clock_edit
+    estimate_parasitics -$::balance_parasitics
+    set arrivals [branch_arrivals]
+    set next {}
+    foreach label $active {
+      lassign [dict get $branches $label] iterm target arrival
+      lassign [dict get $state $label] count step previous per_buffer previous_slow
+      set goal [dict get $arrivals $target]
+      set error [dict map {corner value} [dict get $arrivals $arrival] {expr {[dict get $goal $corner] - $value}}]
+      set worst [tcl::mathfunc::max {*}[lmap value [dict values $error] {expr {abs($value)}}]]
+      if {$step > 0} {
+        set per_buffer [expr {max(5.0, ($previous_slow - [dict get $error slow]) / $step)}]
+      } elseif {$step < 0} {
+        set per_buffer [expr {max(5.0, ([dict get $error slow] - $previous_slow) / -$step)}]
+      }
+      set summary [join [lmap {corner value} $error {format "%s %+.1f" $corner $value}] ", "]
+      if {$step != 0 && $worst >= $previous} {
+        begin_clock_edit
+        if {$step > 0} {
+          remove_delay $iterm
+          incr count -1
+        } else {
+          add_delay $iterm ${label}_delay_$::delay_stage[incr ::delay_serial]
+          incr count
+        }
+        dict set report $label [list $count "about [format %.1f $previous] ps off"]
+        continue
+      }
+      if {[tcl::mathfunc::min {*}[dict values $error]] >= $per_buffer / 2} {
+        set step [expr {max(1, int([dict get $error slow] / $per_buffer - 0.5))}]
+        begin_clock_edit
+        for {set index 0} {$index < $step} {incr index} {
+          add_delay $iterm ${label}_delay_$::delay_stage[incr ::delay_serial]
+          incr count
+        }
+      } elseif {[tcl::mathfunc::max {*}[dict values $error]] <= -$per_buffer / 2 && [delay_in_front $iterm] ne "NULL"} {
+        set step -1
+        begin_clock_edit
+        remove_delay $iterm
+        incr count -1
+      } else {
+        dict set report $label [list $count $summary]
+        continue
+      }
+      dict set state $label [list $count $step $worst $per_buffer [dict get $error slow]]
+      lappend next $label
+    }
+    set active $next
+  }
+  end_clock_edit
+  dict for {label result} $report {
+    puts [format "balance: %-18s %+3d delay buffers, left %s" $label {*}$result]
+  }
+}
+
+# Balance the clk tree: each row's spine root to its partitions, and each branch below a root to the same
+# The partitions keep their arrivals. Delaying one of a tap's two partitions changes the tap's load and moved
+# the other by up to 40 ps at global route, so they are left to the trunk's symmetry.
+proc balance_clock_tree {} {
+  global branch_registers
+  set block [ord::get_db_block]
+  set roots [dict create]
+  for {set row 0} {$row < 4} {incr row} {
+    dict set roots row_$row [list [[$block findInst clk_spine_root_buffer_$row] findITerm A] $row,partition $row,latest]
+  }
+  balance $roots
+  set branches [dict create]
+  foreach branch [dict keys $branch_registers] {
+    lassign [split $branch ,] row kind
+    dict set branches ${kind}_$row [list [[$block findInst clk_${kind}_buffer_$row] findITerm A] $row,partition $branch]
+  }
+  balance $branches
+}

@@ -18,7 +18,9 @@ proc read_corner_libraries {} {
 }
 
 # Open a stage's database with its timing setup at both corners
-proc open_corners {odb} {
+# Port budgets count from the register nearest the mean clock arrival when the constraints are read, so a
+# stage that has parasitics gives them as a script, which runs ahead of the constraints.
+proc open_corners {odb {parasitics {}}} {
   global flow
   read_corner_libraries
   read_db $odb
@@ -26,6 +28,9 @@ proc open_corners {odb} {
   set_dont_use $::dont_use
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_wire_rc -clock -layer $::clock_wire_layer
+  }
+  if {$parasitics ne ""} {
+    uplevel #0 $parasitics
   }
   read_constraints $flow/func.sdc
   flow_exceptions

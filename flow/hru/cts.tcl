@@ -10,31 +10,6 @@ open_corners $build/4_stitch.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc dbu {microns} {
-  expr {round($microns * $::dbu)}
-}
-
-proc clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  $net setSigType CLOCK
-  return $net
-}
-
-# Place a clock buffer between two nets
-proc place_clock_buffer {master_name name input output x y} {
-  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect $input
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $output
-    }
-  }
-  $buffer setLocation [dbu $x] [dbu $y]
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
 # Trunk geometry
 # The trunk is an H-tree folded into the west strip beside the keep-out, so that every tap sits behind the same
 # buffers and the same lengths of wire at both corners. Each tap stands on the spine axis, the same distance
@@ -99,9 +74,20 @@ foreach {row half} {3 north 2 north 1 south 0 south} {
 # Hang every sink on its row
 # Partition clk pins go on the tap net. Below the row's spine root, the ungated registers and the clock gates
 # get a branch each behind a buffer of their own, so that the earlier can be delayed to the later.
+# In the row that holds the keep-out, the sinks north and south of it get branches of their own, so that no
+# tree below a branch has to find its way round the keep-out.
+set keepout_row [row_of [expr {$sensor_height * $die_height}]]
+proc keepout_side {inst} {
+  global keepout_row sensor_height die_height dbu
+  if {[instance_row $inst] != $keepout_row} {
+    return ""
+  }
+  set box [$inst getBBox]
+  expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu > $sensor_height * $die_height ? "_north" : "_south"}
+}
+
 set branch_registers [dict create]
 set branch_nets [dict create]
-set branch_roots [dict create]
 set gated_nets {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
@@ -110,17 +96,17 @@ foreach iterm $sinks {
   if {$master eq "hru_layer"} {
     set kind partition
   } elseif {[string match ICG* $master]} {
-    set kind gates
+    set kind gates[keepout_side $inst]
     set gated_net [[$inst findITerm GCLK] getNet]
     lappend gated_nets [$gated_net getName]
     foreach load [$gated_net getITerms] {
       if {[$load isInputSignal]} {
-        dict lappend branch_registers $row,gates [[$load getInst] getName]
+        dict lappend branch_registers $row,$kind [[$load getInst] getName]
       }
     }
   } else {
-    set kind spine
-    dict lappend branch_registers $row,spine [$inst getName]
+    set kind spine[keepout_side $inst]
+    dict lappend branch_registers $row,$kind [$inst getName]
   }
   $iterm disconnect
   if {$kind eq "partition"} {
@@ -130,14 +116,13 @@ foreach iterm $sinks {
   if {![dict exists $branch_nets $row,$kind]} {
     set net [clock_net clk_${kind}_$row]
     dict set branch_nets $row,$kind $net
-    set buffer [place_clock_buffer $clock_root_buffer clk_${kind}_buffer_$row [dict get $spine_rows $row] $net \
-      $axis [dict get $tap_y $row]]
-    dict set branch_roots $row,$kind [$buffer findITerm A]
+    place_clock_buffer $clock_root_buffer clk_${kind}_buffer_$row [dict get $spine_rows $row] $net \
+      $axis [dict get $tap_y $row]
   }
   $iterm connect [dict get $branch_nets $row,$kind]
 }
 dict for {branch net} $branch_nets {
-  puts [format "cts: branch %-8s %4d sinks" $branch [llength [$net getITerms]]]
+  puts [format "cts: branch %-14s %4d sinks" $branch [llength [$net getITerms]]]
 }
 
 # Build the trees below the branch roots, the clock gates and pclk
@@ -152,130 +137,32 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "cts: trees built on [llength $tree_nets] nets"
 
-# Mean arrival of each branch and of each row's partitions: {key {corner ps}}
-proc branch_arrivals {} {
-  global branch_registers
-  set registers [dict get [register_arrivals] clk]
-  set found [dict create]
-  dict for {branch names} $branch_registers {
-    foreach corner {slow fast} {
-      dict set found $branch $corner [mean [lmap name $names {dict get $registers $name $corner}]]
-    }
-  }
-  set partitions [partition_arrivals]
-  foreach corner {slow fast} {
-    for {set row 0} {$row < 4} {incr row} {
-      set values {}
-      dict for {name corners} $partitions {
-        if {[instance_row [[ord::get_db_block] findInst $name]] == $row} {
-          lappend values [dict get $corners $corner]
-        }
-      }
-      dict set found $row,partition $corner [mean $values]
-    }
-    dict set found partitions $corner [mean [lmap {name corners} $partitions {dict get $corners $corner}]]
-    dict set found latest $corner [tcl::mathfunc::max {*}[lmap branch [dict keys $branch_registers] {
-      dict get $found $branch $corner}]]
-    for {set row 0} {$row < 4} {incr row} {
-      set values {}
-      foreach branch [dict keys $branch_registers] {
-        if {[string match $row,* $branch]} {
-          lappend values [dict get $found $branch $corner]
-        }
-      }
-      dict set found $row,latest $corner [tcl::mathfunc::max {*}$values]
-    }
-  }
-  return $found
-}
-
-# Delay an input pin by one buffer, or take the buffer in front of it away again
-proc add_delay {iterm name} {
-  set input [$iterm getNet]
-  set output [clock_net ${name}_net]
-  lassign [$iterm getAvgXY] found x y
-  $iterm disconnect
-  $iterm connect $output
-  place_clock_buffer $::clock_delay_buffer $name $input $output [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
-}
-
-proc remove_delay {iterm} {
-  set net [$iterm getNet]
-  foreach driver [$net getITerms] {
-    if {[$driver isOutputSignal]} {
-      set buffer [$driver getInst]
-    }
-  }
-  set input [[$buffer findITerm A] getNet]
-  $iterm disconnect
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $net
-  $iterm connect $input
-}
-
-# Delay branches towards their targets, all at once in rounds. Each round adds to every branch that is still
-# early as many buffers as its measured delay per buffer says, less one, and the last buffer goes in alone and
-# stays only if it brings the worse corner's error down. branches holds {label {input target arrival}}, where
-# the input pin is delayed, and target and arrival name keys of branch_arrivals or give a {corner ps} dict.
-proc balance {branches} {
-  set state [dict map {label branch} $branches {list 0 0 Inf 15.0 0.0}]
-  set active [dict keys $branches]
-  set report {}
-  while {[llength $active]} {
-    estimate_parasitics -placement
-    set arrivals [branch_arrivals]
-    set next {}
-    foreach label $active {
-      lassign [dict get $branches $label] iterm target arrival
-      lassign [dict get $state $label] count step previous per_buffer previous_slow
-      set goal [expr {[llength $target] > 1 ? $target : [dict get $arrivals $target]}]
-      set error [dict map {corner value} [dict get $arrivals $arrival] {expr {[dict get $goal $corner] - $value}}]
-      set worst [tcl::mathfunc::max {*}[lmap value [dict values $error] {expr {abs($value)}}]]
-      if {$step} {
-        set per_buffer [expr {max(5.0, ($previous_slow - [dict get $error slow]) / $step)}]
-      }
-      if {$step && $worst >= $previous} {
-        remove_delay $iterm
-        incr count -1
-        dict set report $label [list $count "about [format %.1f $previous] ps"]
-        continue
-      }
-      if {[tcl::mathfunc::min {*}[dict values $error]] <= 0} {
-        dict set report $label [list $count [join [lmap {corner value} $error {format "%s %+.1f" $corner $value}] ", "]]
-        continue
-      }
-      set step [expr {max(1, int([dict get $error slow] / $per_buffer - 0.5))}]
-      for {set index 0} {$index < $step} {incr index} {
-        add_delay $iterm ${label}_delay_$count
-        incr count
-      }
-      dict set state $label [list $count $step $worst $per_buffer [dict get $error slow]]
-      lappend next $label
-    }
-    set active $next
-  }
-  dict for {label result} $report {
-    puts [format "cts: %-10s %2d delay buffers, left early by %s" $label {*}$result]
-  }
-}
-
-# Balance the spine against the partitions
-# The partitions' registers sit a view's insertion delay behind their clk pins. Each row's spine root is
-# delayed until the row's latest branch is clocked with them, and then each earlier branch by itself.
-set roots [dict create]
-for {set row 0} {$row < 4} {incr row} {
-  dict set roots row_$row [list [[$block findInst clk_spine_root_buffer_$row] findITerm A] $row,partition $row,latest]
-}
-balance $roots
-set branches [dict create]
-dict for {branch root} $branch_roots {
-  lassign [split $branch ,] row kind
-  dict set branches ${kind}_$row [list $root $row,partition $branch]
-}
-balance $branches
+# Balance the tree
+# The partitions' registers sit a view's insertion delay behind their clk pins. Every partition is delayed to
+# the latest, each row's spine root until the row's latest branch is clocked with its partitions, and then
+# each earlier branch by itself.
+balance_clock_tree
 detailed_placement
 estimate_parasitics -placement
 report_clock_arrivals
+
+# Keep the branches for the balance after global routing
+set file [open $build/5_1_cts_branches.tcl w]
+puts $file [list set branch_registers $branch_registers]
+close $file
+
+# Restitch the chains down the tree
+# Chains stitched by location hop between leaves and rows on most flops, and each such hop took a hold buffer.
+# In the order of the tree, nine hops in ten stay on one leaf.
+source $flow/../common/scan.tcl
+restitch_by_clock clk scan_in scan_out $core_first_chain $core_chains
+restitch_by_clock pclk scan_in scan_out $apb_first_chain $apb_chains
+estimate_parasitics -placement
+set_dont_use $dont_use
+set_max_fanout $max_fanout [current_design]
+repair_design
+detailed_placement
+estimate_parasitics -placement
 
 # Constraints again, with port budgets that follow the tree
 set ::clock_tree_built 1

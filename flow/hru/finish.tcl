@@ -7,7 +7,7 @@ source $flow/corners.tcl
 source $flow/clocks.tcl
 set build $::env(HRU_BUILD)
 set ::clock_tree_built 1
-open_corners $build/5_2_route.odb
+open_corners $build/5_3_eco.odb
 set_propagated_clock [all_clocks]
 
 # Write the layout before extraction, which drops the router's patches

@@ -9,20 +9,18 @@ set build $::env(HRU_BUILD)
 set reports $build/reports
 file mkdir $reports
 set ::clock_tree_built 1
-open_corners $build/5_1_cts.odb
+open_corners $build/5_1_grt_clock.odb {estimate_parasitics -global_routing}
 set_propagated_clock [all_clocks]
-
-# Global routing
-# The partitions' abstracts block M1 to M6 over their outlines, so spine signals reach them over the channels
-# and on M7.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
-estimate_parasitics -global_routing
-report_stage 5_1_grt_before_repair
+if {![grt::have_routes]} {
+  error "The clock balance database holds no global routes"
+}
 
 # Repair slew and capacitance, then setup and hold, with global-route parasitics
-repair_design
+# Extraction read slews up to 18% above the global-route estimate on long spine nets, so slew is repaired
+# with that much in hand.
+repair_design -slew_margin $grt_slew_margin
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 

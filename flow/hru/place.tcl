@@ -15,10 +15,19 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # scan_en reaches every spine flop and is timed at the core clock here, so repair_design must build it a tree.
 set_max_fanout $max_fanout [current_design]
 
+# Hold the partitions' launch registers beside their pins
+# A request, link or reset register placed by the rest of its unit sat up to 300 um from the partition that it
+# feeds, and took more than the partition's budget of 650 ps to reach it.
+source $flow/boundary.tcl
+set held [place_boundary_registers $boundary_inset]
+
 # Place the spine
 # The spine's rows hold about a quarter of their area in cells, so a target density of 0.6 lets the placer pull
 # each interface's registers towards its pins instead of spreading them over the column.
 global_placement -timing_driven -routability_driven -density $place_density
+foreach flop $held {
+  $flop setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 puts "place: global placement done"
 

@@ -43,6 +43,7 @@ set mesh_pitch 8.64
 
 # Placement
 set place_density 0.6
+set boundary_inset 2.0
 set max_fanout 24
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
@@ -58,6 +59,15 @@ set min_routing_layer M2
 set max_routing_layer M7
 set clock_routing_layers M4-M7
 set routing_adjustment 0.25
+
+set grt_slew_margin 20
+
+# Engineering change on the routed database
+# Hold keeps 5 ps in hand against the extraction, which sign-off repeats.
+set eco_slew_margin 10
+set eco_setup_margin 5.0
+set eco_hold_margin 5.0
+set eco_hold_buffer_percent 5
 
 # Detailed routing starts only when global route leaves no worse slack than these (ps), at either corner.
 set route_setup_floor -20.0

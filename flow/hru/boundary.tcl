@@ -1,0 +1,194 @@
+# Partition boundary registers
+
+# Register at the far end of a chain of single-input cells, and the chain from it to the net: {flop cells}, or
+# an empty list where the net is driven by logic or a port
+proc boundary_source {net} {
+  set cells {}
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return {}
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      return {}
+    }
+    if {[$master isSequential]} {
+      return [list $inst $cells]
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return {}
+    }
+    set cells [linsert $cells 0 $inst]
+    set net [[lindex $inputs 0] getNet]
+  }
+  return {}
+}
+
+proc signal_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getSigType] eq "SIGNAL"} {
+      return $iterm
+    }
+  }
+  error "boundary: [$inst getName] has no output"
+}
+
+# Copy a cell with its inputs on the same nets and its output on a new net
+proc copy_cell {inst name} {
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+    if {[$iterm isOutputSignal]} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [odb::dbNet_create $block ${name}_out]
+    } else {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  return $copy
+}
+
+# Give every partition its own launch registers and place them beside its pins
+# Synthesis merges equal registers, so one request or reset register can drive all eight partitions from one
+# place on the spine. Each partition gets a copy of every register that reaches its input pins through buffers
+# and inverters alone, with its own copy of those cells, and the copies are held beside the partition's pins
+# while the rest of the spine is placed. Returns the held registers.
+proc place_boundary_registers {inset} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Trace every partition input to its register
+  set paths {}
+  set reach [dict create]
+  foreach partition [$block getInsts] {
+    if {[[$partition getMaster] getName] ne "hru_layer"} continue
+    foreach pin [$partition getITerms] {
+      set name [[$pin getMTerm] getName]
+      if {![$pin isInputSignal] || [$pin getNet] eq "NULL" || [regexp {^(clk|scan_)} $name]} continue
+      set source [boundary_source [$pin getNet]]
+      if {![llength $source]} continue
+      lassign $source flop cells
+      lappend paths [list $partition $pin $flop $cells]
+      dict set reach [$flop getName] [$partition getName] 1
+    }
+  }
+
+  # Copy shared registers and their cells, one copy a partition
+  # The first partition that a register reaches keeps it.
+  set copies [dict create]
+  set copied 0
+  foreach path $paths {
+    lassign $path partition pin flop cells
+    set partitions [dict keys [dict get $reach [$flop getName]]]
+    if {[llength $partitions] == 1 || [lindex $partitions 0] eq [$partition getName]} {
+      dict set held [$flop getName] $partition
+      continue
+    }
+    set suffix [string map {u_ ""} [$partition getName]]
+    set key [$flop getName],[$partition getName]
+    if {![dict exists $copies $key]} {
+      set copy [copy_cell $flop "[$flop getName]_$suffix"]
+      dict set copies $key $copy
+      dict set held [$copy getName] $partition
+      incr copied
+    }
+    set net [[signal_output [dict get $copies $key]] getNet]
+    foreach cell $cells {
+      set cell_key [$cell getName],[$partition getName]
+      if {![dict exists $copies $cell_key]} {
+        set cell_copy [copy_cell $cell "[$cell getName]_$suffix"]
+        foreach iterm [$cell_copy getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+            $iterm connect $net
+          }
+        }
+        dict set copies $cell_key $cell_copy
+      }
+      set net [[signal_output [dict get $copies $cell_key]] getNet]
+    }
+    $pin disconnect
+    $pin connect $net
+  }
+
+  # Remove cells left without loads
+  set candidates {}
+  foreach path $paths {
+    foreach inst [lindex $path 3] {
+      lappend candidates [$inst getName]
+    }
+  }
+  set candidates [lsort -unique $candidates]
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach name $candidates {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      set net [[signal_output $inst] getNet]
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0 && ![llength [$net getBTerms]]} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set changed 1
+      }
+    }
+  }
+
+  # Hold each partition's registers beside the mean of the pins that they drive
+  set held_insts {}
+  dict for {name partition} $held {
+    set flop [$block findInst $name]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach path $paths {
+      lassign $path path_partition pin
+      if {$path_partition ne $partition} continue
+      set source [boundary_source [$pin getNet]]
+      if {[lindex $source 0] ne $flop} continue
+      lassign [$pin getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    if {!$count} continue
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    set box [$partition getBBox]
+    set width [[$flop getMaster] getWidth]
+    if {$x <= [$box xMin] + 1} {
+      set x [expr {$x - round($inset * $dbu) - $width}]
+    } else {
+      set x [expr {$x + round($inset * $dbu)}]
+    }
+    $flop setLocation [expr {round($x)}] [expr {round($y)}]
+    $flop setPlacementStatus FIRM
+    lappend held_insts $flop
+  }
+  puts "boundary: $copied register copies, $removed cells removed, [llength $held_insts] registers held beside the pins"
+  return $held_insts
+}
