@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before any design work, against the requirements
 alone. Concrete cases were worked through it, and only faults that a case
 could show were kept. The plan was then fixed. A second
-reading of the plan against the requirements added cases 13 to 16. The
+reading of the plan against the requirements added cases 13 to 16. Rows
+17 to 27 come from a review of the hit cap section of the specification,
+made against the requirements and that section alone. Rows 28 onwards are
+findings on the routed layouts and their fixes. The
 table keeps every finding, its failing case, the fix, and the test or run
 that covers it. Bench runs are named by their plusargs (see Test plan).
 
@@ -174,3 +177,123 @@ that covers it. Bench runs are named by their plusargs (see Test plan).
        ``pclk`` cycles. The ready outputs are held low by every stage of the
        reset path.
      - ``test=short_reset``
+   * - 17
+     - Hit cap: neither reset is defined for the cap or for an access near
+       it
+     - high
+     - Cap 4 is set and ``presetn`` pulses while 5-hit lists are in flight,
+       or a write starts in the first ``pclk`` cycle after ``presetn``
+       rises. Nothing says whether the lists come out with 4 or 5 hits, or
+       whether the write can reach a partition still in reset and be lost.
+     - The section states each reset alone. ``rst_n`` keeps the cap, and an
+       access that meets it ends with ``apb_pslverr``. ``presetn`` clears
+       the cap within 7 ``clk`` cycles, a list in flight uses the old cap or
+       none, and the configuration leaves reset before the APB side takes
+       its first access.
+     - ``test=cap_reset``
+   * - 18
+     - Hit cap: the rule for roads after a write rests on an unstated
+       completion time
+     - medium
+     - A write of 4 completes at a ``pclk`` edge and a road with a 5-hit
+       list is accepted 0.2 ns later. The APB side ends a write before the
+       partition has it, and the section gives no bound on the crossing.
+     - The crossing is derived from the RTL. ``cfg_valid`` reaches the
+       partition at most 4.4 ns after the edge that raises ``apb_pready``,
+       so every road accepted no earlier than 6.6 ns before the completing
+       edge uses the new cap. The interface states the rule with that figure.
+     - ``test=cap_write_race``
+   * - 19
+     - Hit cap: values above 511 and the read-back are not defined
+     - medium
+     - A write of 600, meant as no cap, sets a cap of 88, cuts a 200-hit
+       list to 88 hits and reads back as 88, against "reads back as
+       written".
+     - Kept as designed and stated. The register keeps bits [8:0] of the
+       write data, like ``CONTROL``, and the cap is the value modulo 512.
+       Reads return those bits, and the port has no byte strobes.
+     - ``test=cap_write_range``
+   * - 20
+     - Hit cap: the source of the read-back and the extent of the ECO are
+       not given
+     - medium
+     - A copy in the spine would read 4 after ``presetn`` while the walks
+       use 0, and would be a change outside the partition database.
+     - The partition answers reads through its existing ``cfg_read_data``,
+       so a read returns the cap in use. The patch changes only the
+       partition, whose 16-bit configuration pins already exist and are
+       driven by the frozen spine.
+     - ``test=cap_readback``, also on the frozen build
+   * - 21
+     - Hit cap: a cut cannot be told from an event overflow or a corrupt
+       link
+     - medium
+     - Under cap 4 in an overflowed event, lists of 4 and 5 hits both come
+       out as 4 hits with overflow, and ``OVERFLOWS`` rises as soon as a
+       cap is set, with no layer or cause named.
+     - The section states that the completion bit merges every layer and
+       cause, and what can be inferred from ``OVERFLOW_EVENTS``. No cut
+       counter is added, since only the existing flag is to be raised.
+     - ``test=cap_overflow_cause``
+   * - 22
+     - Hit cap: "hit 512 or later" gives two answers for a full event
+     - medium
+     - All 512 hits of an event fall in one superstrip under cap 0.
+       Counting from 1, the last is dropped and 511 hits come out with
+       overflow. Counting from 0, all 512 come out without.
+     - The section names the 513th and later hits (index 512 and above)
+       and gives the 512-hit list under caps 0 and 511.
+     - ``test=cap_full_event``
+   * - 23
+     - Hit cap: the cap does not limit storage and keeps the newest stored
+       hits
+     - medium
+     - Cap 16, then 10 hits in superstrip B and 600 in A. The layer drops
+       98 hits. List A returns the 16 newest of its 502 stored hits, not
+       the 16 newest that arrived, and list B comes out whole with
+       overflow.
+     - Stated as designed, with the reasons. The 7-bit count saturates at
+       127 and cannot be compared with larger caps at the writer, and
+       keeping the oldest hits would cost a hop for every hit left out.
+     - ``test=cap_hot_superstrip``
+   * - 24
+     - Hit cap: the overflow counter and status bit are said to count hits
+     - low
+     - An event drops 98 hits. ``OVERFLOW_EVENTS`` could rise by 98 or by
+       1, and a status bit cannot count.
+     - ``OVERFLOW_EVENTS`` counts each closed event with dropped hits once,
+       and ``STATUS`` bit 4 flags dropped hits in the event being written.
+       A cap changes neither.
+     - ``test=cap_hot_superstrip`` (both registers read before and after)
+   * - 25
+     - Hit cap: roads of one event can see different caps, and "no road in
+       flight" cannot be checked
+     - low
+     - Roads R1 and R2 of one event both read a 5-hit list on layer 1. R1
+       completes, the cap is set to 4, and R2 gets 4 hits with overflow.
+     - The section states that the cap is not tied to events, defines a
+       road in flight as accepted with its completion not yet taken, and
+       names the spine's ``STATUS`` [13:8] as their count.
+     - ``test=cap_same_event``
+   * - 26
+     - Hit cap: the free outcome of a write during traffic is never checked
+     - low
+     - The model and bench write the cap only with no road in flight, so a
+       list cut under a mix of caps (6 hits of 10 under caps 4 and 8)
+       would pass unseen.
+     - The model accepts, for a road that can see either cap, the list
+       under the old or the new cap on each layer, and nothing else.
+     - ``test=cap_write_in_flight``
+   * - 27
+     - Hit cap: the cap path may not close in one cycle in a fixed
+       placement
+     - low, not accepted
+     - ``cfg_valid`` in cycle t0 and a list taken in t0 + 2 need
+       ``HIT_CAP``, its negation and the hop counter loads of all walkers
+       in one cycle.
+     - None in the RTL. The port and ``HIT_CAP`` are registered, so the
+       9-bit negation and the load mux form one flop-to-flop path, timed by
+       the ECO's sign-off without an exception. Storing 512 - N would only
+       move the negation to the read path. ``cfg_valid`` is high for one
+       cycle per access.
+     - ECO sign-off of ``hru_layer``, setup at SS (not run yet)

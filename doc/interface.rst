@@ -116,9 +116,10 @@ one beat can carry hits of up to eight slots.
 When every layer has returned its whole list for a slot, a completion record
 with the road ID is sent in ``trk_done``. It comes in a later beat than every
 hit of that slot, never before or in the same beat. Its overflow bit is set
-if any layer had dropped hits of that event (the 513th hit or later), or if
+if any layer had dropped hits of that event (the 513th hit or later), if
 a list walk was stopped because a link did not point to an older hit or it had
-read 512 hits without reaching the head. The slot is free again once the
+read 512 hits without reaching the head, or, in the ECO build, if a list was
+cut at its layer's ``HIT_CAP``. The slot is free again once the
 completion has been taken.
 
 After the last completion record of event ``e``, the spine sends an
@@ -216,9 +217,11 @@ Reg      Name                 Type  Reset   Contents
                                             the event closes
 0x3      ``OVERFLOW_EVENTS``  RO            events with dropped hits,
                                             saturating at 0xFFFF
-0x4      spare                RW    0x0000  reserved for the per-superstrip
-                                            cap; reads as zero, writes have
-                                            no effect
+0x4      ``HIT_CAP``          RW    0x0000  [8:0] hits returned per list, 0
+                                            for no cap (ECO build). A write
+                                            keeps bits [8:0] of its data.
+                                            In the frozen build a spare that
+                                            reads as zero and ignores writes
 0x5 to   spare                RW    0x0000  reads as zero, writes have no
 0xF                                         effect
 =======  ===================  ====  ======  ===============================
@@ -227,6 +230,13 @@ The active walker count takes effect for the next list handed out. A value
 of 0 counts as 1, and a value above the number of walkers built counts as
 that number. A walker that is busy when the count is lowered finishes its
 list. Writes to read-only registers are ignored.
+
+In the ECO build, a ``HIT_CAP`` of N cuts every list of its layer that holds
+more than N stored hits to its N newest. The N-th hit then carries
+``resp_last`` and ``resp_overflow``, and the completion's overflow bit is
+set. A list of N hits or fewer, and an empty list's token, are sent as in the
+frozen build. The specification (Per-superstrip hit cap) gives the
+behaviour in full, with what each reset does to the cap.
 
 The partition registers are reset by ``presetn``, not by ``rst_n``. A core
 reset alone keeps them.
@@ -368,6 +378,26 @@ Several completions in one cycle             Queued in slot completion order;
 APB write and a cfg read of the same         The partition serves them in
 register                                     the order in which the spine
                                              issued them, one at a time.
+``HIT_CAP`` write and roads in flight        A walk keeps the cap that it
+(ECO build)                                  sampled when its walker took the
+                                             list. Every road accepted at a
+                                             ``clk`` edge no earlier than
+                                             6.6 ns before the ``pclk`` edge
+                                             that completes the write uses
+                                             the new cap on every layer. A
+                                             road whose completion was taken
+                                             before the access phase began
+                                             used the old cap. Any other road
+                                             uses the old or the new cap,
+                                             chosen separately on each
+                                             layer.
+``HIT_CAP`` write and a request at the       A request that arrives in the
+partition port (ECO build)                   cycle of the write's
+                                             ``cfg_valid`` or later uses the
+                                             new cap. An earlier one uses the
+                                             old cap if a walker takes its
+                                             list within two cycles, and
+                                             either cap if it waits longer.
 APB access during ``rst_n`` low              Ends with ``apb_pslverr``,
                                              without effect.
 APB access during ``presetn`` low            Not accepted: ``apb_pready``

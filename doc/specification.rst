@@ -131,8 +131,10 @@ four-phase request/acknowledge handshake. Partition accesses go out on that
 layer's configuration port, so every address of the window, spare ones too,
 reaches the partition. The layer control register sets the number of active
 walkers, so the workload can be measured at four walkers whatever the build's
-``WALKERS``. The build has 6 walkers in each partition (the parameter allows 2
-to 6), the count that comes nearest to the planned size of the partition.
+``WALKERS``. In the ECO build a second register caps the hits of each list
+(see Per-superstrip hit cap). The build has 6 walkers in each partition (the
+parameter allows 2 to 6), the count that comes nearest to the planned size of
+the partition.
 
 Limits and errors
 -----------------
@@ -140,7 +142,7 @@ Limits and errors
 =====================================  =====================================
 Case                                   Behaviour
 =====================================  =====================================
-Hit 512 or later in an event           Dropped. The layer's overflow flag is
+The 513th and later hits of an event   Dropped. The layer's overflow flag is
                                        set for the event and travels with
                                        the last hit or token of every list
                                        of that event.
@@ -176,6 +178,168 @@ flight. A table of 256 words is therefore swept within 64 uses, half of the
 127 after which a tag repeats. After ``rst_n`` every word of both tables is
 written dead before the first hit, because SRAM content at power-up is
 random and would alias.
+
+Per-superstrip hit cap
+----------------------
+
+The ECO build can limit the number of hits that each list returns. It is the
+frozen RTL with ``eco/rtl.patch`` applied, and the patch changes the
+partition alone (``hru_layer``, ``layer_cfg`` and ``layer_walker``). The
+partition's 16-bit ``cfg_write_data`` and ``cfg_read_data`` pins already
+exist and are driven by the frozen spine, and the ECO adds no pin and no top
+RTL. In the frozen build the cap's address is a spare register that reads as
+0 and ignores writes. A write of 1 that reads back as 1 therefore shows that
+you have the ECO build.
+
+Register
+^^^^^^^^
+
+Each layer has its own cap in register 0x4 of its window (``HIT_CAP``, at
+APB address 0x410 + 0x40 l). The register keeps bits [8:0] of the write data
+and ignores the rest, which makes the cap the written value modulo 512. A
+write of 600 sets a cap of 88, and a write of 512 removes the cap. Larger
+values are neither saturated nor refused, because every cap that can cut
+fits in 9 bits, and the register then behaves like ``CONTROL``, which also
+keeps only its low bits. The APB port has no byte strobes, and every write
+sets all 9 bits. A read returns the cap in [8:0] and zeros above it.
+
+The partition answers a read itself, through its configuration port, and
+the value read is the one that the walkers use. Because the spine issues the
+accesses to a partition one at a time and in order, a read that follows a
+write returns the new value. The reset value is 0, which means no cap, and
+the ECO build behaves as the frozen build until you write the register.
+
+Lists under a cap
+^^^^^^^^^^^^^^^^^
+
+A walk returns its list newest first, from the tail to the head. With a cap
+of N (1 to 511), a walk ends at the N-th hit that it returns. If the list
+holds more than N hits, that hit carries ``resp_last`` and
+``resp_overflow``, and the older hits of the list are not sent.
+
+======================================  ==================  ===================
+List of n stored hits                   Hits sent           Overflow with last
+======================================  ==================  ===================
+Empty (n = 0)                           token only          event overflow
+Cap 0, or n at most N                   all n               event overflow
+n above N                               the N newest        1
+======================================  ==================  ===================
+
+Event overflow is the layer's flag for dropped hits of the event. It is set
+by the 513th and later hits (index 512 and above, counted from 0), and the
+frozen build already sends it with the last hit or token of every list of
+that event. A list can hold all 512 hits of an event. Under cap 0 it comes
+out whole with overflow 0, and under cap 511 as its 511 newest hits with
+overflow 1. The corrupt-link guard still stops a walk with last and overflow
+set, whichever of the two limits comes first. The table's count field plays
+no part, and a cap from 128 to 511 cuts exactly like a small one.
+
+The cap acts when a list is read, not when hits are stored. A layer still
+stores up to 512 hits an event whatever the cap. A hot superstrip can fill
+the event and cause later hits of other superstrips to be dropped, and every
+list of that event then carries the event overflow. The cap keeps the N
+newest stored hits, which after an event overflow are not the newest hits
+that arrived, since those were dropped. A cap at the writer was not taken
+because the count field has 7 bits and saturates at 127, and the 32-bit lane
+has no spare bit to widen it. The writer could not compare a count with caps
+from 128 to 511. Keeping the oldest hits was not taken either, because a list
+can only be walked from its tail, and every hit left out would still cost a
+two-cycle hop.
+
+The walker's hop guard does the cutting. When a walker takes a list, it
+loads its hop counter with 512 - N (modulo 512) in place of 0, and the guard
+that ends a walk after 512 hops then ends it at the N-th hit. A cap of 0
+loads 0, which is the frozen guard. At the head, the head check wins over
+the guard as before, and a list of exactly N hits ends with the event
+overflow bit only. The port and ``HIT_CAP`` are registered, and the negation
+and the load form an ordinary one-cycle path, which the ECO's sign-off times
+without an exception.
+
+Writing the cap
+^^^^^^^^^^^^^^^
+
+A walker samples the cap when it takes a list. A walk in flight keeps the
+cap that it started with, and a list is never cut under a mix of two caps.
+The outcome of a write that meets roads in flight is given in the interface
+description (Requests that meet on one resource), and follows from the
+timing of the crossing.
+
+The APB side ends a write before the partition has it. The ``pclk`` side
+drops its request at the edge that raises ``apb_pready``, 10 ns before the
+edge that completes the transfer. The request passes a two-flop
+synchronizer, and the spine's port register raises ``cfg_valid`` at the
+third ``clk`` edge after the drop, or the fourth if the synchronizer resolves
+late. That is at most 4.4 ns after the drop. The partition registers the
+access and loads ``HIT_CAP`` two edges later. A request that reaches the
+partition in the cycle of ``cfg_valid`` or later is handed to a walker after
+that load, and a road reaches the partitions in the cycle after it is
+accepted. Every road accepted no earlier than 6.6 ns before the completing
+``pclk`` edge (10 ns less three ``clk`` cycles) therefore uses the new cap
+on every layer. An earlier road uses, on each layer, the old cap if a walker
+took its list before the load and the new cap otherwise. The layers of one
+road can differ.
+
+The cap is not tied to events. If it changes between two roads of one event,
+even two on the same superstrip, their lists can differ. A road is in flight
+from its acceptance until its completion record has been taken, and the
+spine's ``STATUS`` [13:8] counts these roads. To keep one cap for a whole
+event, hold the road input at the pattern bank, wait until ``STATUS`` [13:8]
+reads 0, write the cap, and then let the next event's roads in.
+
+The cap across resets
+^^^^^^^^^^^^^^^^^^^^^
+
+``HIT_CAP`` is reset by ``cfg_rst_n`` (``presetn`` synchronized into
+``clk``). A core reset alone keeps it, and the first road accepted after the
+core reset uses it. An access to ``HIT_CAP`` that meets a core reset follows
+the APB rules of the interface description. It ends with ``apb_pslverr`` and
+without effect, also in the first ``pclk`` cycle after ``rst_n`` rises,
+unless the ``pclk`` side saw the answer before it saw the reset. Such a
+write completes normally and takes effect.
+
+``presetn`` alone returns the cap to 0 while traffic goes on. It passes a
+two-flop synchronizer and three pipeline flops, and ``HIT_CAP`` is 0 within
+7 ``clk`` cycles (7.8 ns) of ``presetn`` falling. A road in flight at the
+pulse uses, on each layer, the old cap, the cap of a write in flight, or
+none. The cap is 0 once the reset has arrived. When ``presetn`` rises, the
+partition configuration leaves reset within the same 7 cycles. The APB side
+needs two ``pclk`` edges (at least 10 ns) and a pass through its idle state
+before it takes an access, and the configuration is therefore always out of
+reset first. A write started in the first ``pclk`` cycle after ``presetn``
+rises is held with wait states and then takes effect.
+
+Overflow reporting
+^^^^^^^^^^^^^^^^^^
+
+A cut list raises the overflow bit of its road's completion record like any
+other list overflow, and the spine's ``OVERFLOWS`` counts completions with a
+cut list. The bit is the OR over the eight layers and over every cause. It
+tells neither the layer nor whether a list was cut, its event overflowed or
+a link was corrupt. A list of fewer than N hits was not cut, and a list of
+exactly N hits may have been cut or may have held N. No counter of cuts was
+added, since only the existing flag is to be raised.
+
+The layer's ``OVERFLOW_EVENTS`` counts each closed event with dropped hits
+once, and ``STATUS`` bit 4 flags dropped hits in the event being written.
+Both belong to the write side, and a cap never changes them. A rise of
+``OVERFLOWS`` while ``OVERFLOW_EVENTS`` of every layer stays unchanged comes
+from cuts or from corrupt links.
+
+Reference model
+^^^^^^^^^^^^^^^
+
+For each road and layer the model takes the stored list of the superstrip,
+newest first, with n hits, and the layer's cap N that applies to the road.
+If N is 0 or n is at most N, the list and its overflow (the layer's event
+overflow) are as in the frozen build. Otherwise the expected list is its
+first N hits, and the layer's overflow for that road is 1. The completion's
+overflow is the OR of the eight layers' overflow for that road.
+
+A road whose completion record was taken before the access phase of a cap
+write began used the old cap. A road accepted late enough for the new cap,
+as derived under Writing the cap, uses it. For any other road the model
+accepts on each layer separately the list under the old cap or the list
+under the new cap, and nothing else.
 
 Resets
 ------
