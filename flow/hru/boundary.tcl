@@ -40,6 +40,39 @@ proc boundary_source {net} {
   return {}
 }
 
+# Whether an input port reaches a register's data input through logic alone
+proc port_fed {flop} {
+  set pending {}
+  foreach iterm [$flop getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ni {CLK SI SE}} {
+      lappend pending [$iterm getNet]
+    }
+  }
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {clk pclk scan_en test_mode}} {
+        return 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [$input getSigType] eq "SIGNAL"} {
+          lappend pending [$input getNet]
+        }
+      }
+    }
+  }
+  return 0
+}
+
 proc signal_output {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getSigType] eq "SIGNAL"} {
@@ -54,7 +87,7 @@ proc copy_cell {inst name} {
   set block [ord::get_db_block]
   set copy [odb::dbInst_create $block [$inst getMaster] $name]
   foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
     if {[$iterm isOutputSignal]} {
       [$copy findITerm [[$iterm getMTerm] getName]] connect [odb::dbNet_create $block ${name}_out]
     } else {
@@ -159,9 +192,16 @@ proc place_boundary_registers {inset} {
   }
 
   # Hold each partition's registers beside the mean of the pins that they drive
+  # A register that an input port reaches through logic alone stays free, because the port's budget leaves
+  # no time to cross the spine (trk_ready to each lane's resp_ready missed by 29 ps at global route).
   set held_insts {}
+  set free 0
   dict for {name partition} $held {
     set flop [$block findInst $name]
+    if {[port_fed $flop]} {
+      incr free
+      continue
+    }
     set sum_x 0.0
     set sum_y 0.0
     set count 0
@@ -189,6 +229,6 @@ proc place_boundary_registers {inset} {
     $flop setPlacementStatus FIRM
     lappend held_insts $flop
   }
-  puts "boundary: $copied register copies, $removed cells removed, [llength $held_insts] registers held beside the pins"
+  puts "boundary: $copied register copies, $removed cells removed, [llength $held_insts] registers held beside the pins, $free fed by ports left free"
   return $held_insts
 }

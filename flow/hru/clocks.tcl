@@ -287,13 +287,15 @@ proc branch_arrivals {} {
   return $found
 }
 
-# Move branches towards their targets, all at once in rounds. An early branch gets as many buffers as its
-# measured delay per buffer says, less one, while it is early by at least half a buffer. A late branch loses
-# one delay buffer a round while it is late by half a buffer. A step that makes the worse corner's error grow
-# is undone and ends the branch. branches holds {label {input target arrival}}, where the input pin is delayed,
-# and target and arrival name keys of branch_arrivals.
+# Move branches towards their targets, all at once in rounds. Each round takes the step, one delay buffer more
+# or one less, that the measured delay per buffer at each corner predicts will bring the worse corner's error
+# closest to zero, and a branch ends when no step would gain a picosecond. A wire-heavy branch and the
+# partitions' cell-heavy insertion do not scale alike between the corners, so the corners can ask for opposite
+# steps, and the step then serves the worse one. An early branch takes several buffers in its first round. A
+# step that makes the worse error grow is undone and ends the branch. branches holds {label {input target
+# arrival}}, where the input pin is delayed, and target and arrival name keys of branch_arrivals.
 proc balance {branches} {
-  set state [dict map {label branch} $branches {list 0 0 Inf 20.0 0.0}]
+  set state [dict map {label branch} $branches {list 0 0 Inf {slow 20.0 fast 12.0} {}}]
   set active [dict keys $branches]
   set report {}
   while {[llength $active]} {
@@ -303,21 +305,23 @@ proc balance {branches} {
     set next {}
     foreach label $active {
       lassign [dict get $branches $label] iterm target arrival
-      lassign [dict get $state $label] count step previous per_buffer previous_slow
+      lassign [dict get $state $label] count step previous per_buffer previous_error
       set goal [dict get $arrivals $target]
       set error [dict map {corner value} [dict get $arrivals $arrival] {expr {[dict get $goal $corner] - $value}}]
       set worst [tcl::mathfunc::max {*}[lmap value [dict values $error] {expr {abs($value)}}]]
-      if {$step > 0} {
-        set per_buffer [expr {max(5.0, ($previous_slow - [dict get $error slow]) / $step)}]
-      } elseif {$step < 0} {
-        set per_buffer [expr {max(5.0, ([dict get $error slow] - $previous_slow) / -$step)}]
+      if {$step != 0} {
+        set per_buffer [dict map {corner value} $per_buffer {
+          expr {max(3.0, ([dict get $previous_error $corner] - [dict get $error $corner]) / double($step))}
+        }]
       }
       set summary [join [lmap {corner value} $error {format "%s %+.1f" $corner $value}] ", "]
       if {$step != 0 && $worst >= $previous} {
         begin_clock_edit
         if {$step > 0} {
-          remove_delay $iterm
-          incr count -1
+          for {set index 0} {$index < $step} {incr index} {
+            remove_delay $iterm
+            incr count -1
+          }
         } else {
           add_delay $iterm ${label}_delay_$::delay_stage[incr ::delay_serial]
           incr count
@@ -325,14 +329,21 @@ proc balance {branches} {
         dict set report $label [list $count "about [format %.1f $previous] ps off"]
         continue
       }
-      if {[tcl::mathfunc::min {*}[dict values $error]] >= $per_buffer / 2} {
-        set step [expr {max(1, int([dict get $error slow] / $per_buffer - 0.5))}]
+
+      # Predict the worse corner's error after one buffer more or one less
+      set add [tcl::mathfunc::max {*}[lmap {corner value} $error {expr {abs($value - [dict get $per_buffer $corner])}}]]
+      set remove Inf
+      if {[delay_in_front $iterm] ne "NULL"} {
+        set remove [tcl::mathfunc::max {*}[lmap {corner value} $error {expr {abs($value + [dict get $per_buffer $corner])}}]]
+      }
+      if {$add < $worst - 1.0 && $add <= $remove} {
+        set step [expr {$count == 0 ? max(1, int([dict get $error slow] / [dict get $per_buffer slow] - 0.5)) : 1}]
         begin_clock_edit
         for {set index 0} {$index < $step} {incr index} {
           add_delay $iterm ${label}_delay_$::delay_stage[incr ::delay_serial]
           incr count
         }
-      } elseif {[tcl::mathfunc::max {*}[dict values $error]] <= -$per_buffer / 2 && [delay_in_front $iterm] ne "NULL"} {
+      } elseif {$remove < $worst - 1.0} {
         set step -1
         begin_clock_edit
         remove_delay $iterm
@@ -341,7 +352,7 @@ proc balance {branches} {
         dict set report $label [list $count $summary]
         continue
       }
-      dict set state $label [list $count $step $worst $per_buffer [dict get $error slow]]
+      dict set state $label [list $count $step $worst $per_buffer $error]
       lappend next $label
     }
     set active $next

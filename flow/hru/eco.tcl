@@ -6,119 +6,137 @@ source $flow/../common/session.tcl
 source $flow/corners.tcl
 source $flow/clocks.tcl
 set build $::env(HRU_BUILD)
-set reports $build/reports
-file mkdir $reports
 set ::clock_tree_built 1
 
 # Time the routed layout on its extracted parasitics
 open_corners $build/5_2_route.odb {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $build/5_3_eco_start.spef
-  read_spef -corner slow $build/5_3_eco_start.spef
-  read_spef -corner fast $build/5_3_eco_start.spef
+  write_spef $::env(HRU_BUILD)/5_3_eco_start.spef
+  read_spef -corner slow $::env(HRU_BUILD)/5_3_eco_start.spef
+  read_spef -corner fast $::env(HRU_BUILD)/5_3_eco_start.spef
 }
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 report_stage 5_3_eco_before
 
-# Record every cell's master and place
-set before [dict create]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isFiller]} {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# The change swaps threshold voltages only. A cell's three flavours share footprint and pins, so the routed
+# layout stays exactly as it is. An incremental detailed route on this database reported over 400,000 markers
+# in its first pass, so cells are neither added nor moved here.
+proc flavour {master_name} {
+  if {[regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master_name -> base vt]} {
+    return [list $base $vt]
   }
+  return {}
 }
 
-# Repair slew, then setup and hold
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
+proc swap_flavour {inst vt} {
+  lassign [flavour [[$inst getMaster] getName]] base
+  set master [[ord::get_db] findMaster $base$vt]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$base$vt] 0]
+  return 1
+}
 
-# Legalize the new and resized cells only
-# Every other cell is locked for the placer, so that the routed layout around the change stays as it was.
-set changed {}
-set kept {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] isFiller]} continue
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend kept $inst
+proc worst {corner side} {
+  sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]
+}
+
+# Cells on a path's data side, the capture register left out, nearest the capture first
+proc path_cells {path_end} {
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
+    if {$inst ne "NULL" && [$inst getName] ni [lmap cell $cells {$cell getName}] && ![[$inst getMaster] isBlock]} {
+      lappend cells $inst
     }
+  }
+  lreverse [lrange $cells 0 end-1]
+}
+
+# Move cells of failing paths one flavour along, a cell a path a round, and keep a swap only while the other
+# side's worst slack stays above its floor. A round reads its paths' cells before the first swap, because a
+# swap leaves the timer's path objects stale.
+proc swap_paths {side slower floor_corner floor} {
+  set next [expr {$slower ? {L R SL L} : {R L L SL}}]
+  set swaps 0
+  for {set round 0} {$round < 40} {incr round} {
+    set ends [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      break
+    }
+    set changed 0
+    set paths [lmap path_end $ends {path_cells $path_end}]
+    foreach cells $paths {
+      foreach inst $cells {
+        set found [flavour [[$inst getMaster] getName]]
+        if {![llength $found] || ![dict exists $next [lindex $found 1]]} continue
+        set old [lindex $found 1]
+        if {![swap_flavour $inst [dict get $next $old]]} continue
+        if {[worst $floor_corner [expr {$side eq "min" ? "max" : "min"}]] < $floor} {
+          swap_flavour $inst $old
+          continue
+        }
+        incr swaps
+        incr changed
+        break
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  return $swaps
+}
+
+# Fix hold with slower cells, while setup keeps its margin at SS
+set hold_swaps [swap_paths min 1 slow [expr {min(0.0, [worst slow max])}]]
+puts "eco: $hold_swaps cells slowed for hold"
+
+# Fix setup with faster cells, while hold keeps its margin at FF
+set setup_swaps [swap_paths max 0 fast [expr {min(0.0, [worst fast min])}]]
+puts "eco: $setup_swaps cells sped up for setup"
+
+# Fix slew with faster drivers
+# The violators come from the check report, a pin a line, and each is traced to the cell that drives it.
+tee -variable slew_report {report_check_types -max_slew -violators}
+set drivers {}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no instance $inst_name in the slew report"
+  }
+  set iterm [$inst findITerm $pin_name]
+  if {[$iterm isOutputSignal]} {
+    lappend drivers [$iterm getInst]
+    continue
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      lappend drivers [$other getInst]
+    }
+  }
+}
+set slew_swaps 0
+foreach inst [lsort -unique $drivers] {
+  set found [flavour [[$inst getMaster] getName]]
+  if {![llength $found] || [lindex $found 1] eq "SL"} continue
+  set hold [worst fast min]
+  swap_flavour $inst SL
+  if {[worst fast min] < min(0.0, $hold)} {
+    swap_flavour $inst [lindex $found 1]
   } else {
-    lappend changed $inst
+    incr slew_swaps
   }
 }
-detailed_placement
-foreach inst $kept {
-  $inst setPlacementStatus PLACED
-}
-set removed 0
-dict for {name record} $before {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
-  }
-}
-puts [format "eco: %d cells added or resized, %d removed" [llength $changed] $removed]
+puts "eco: $slew_swaps drivers sped up for slew"
 
-# Take up the wires of every net whose pins changed or moved
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend nets $net
-    }
-  }
-}
-set nets [lsort -unique $nets]
-foreach net $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [llength $nets] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
-
-# Keep the other nets' wires
-# Every net still holds its guides from the first global route, and the detailed router routes each net that
-# has guides again, on top of its old wires, so the nets that keep their wires lose their guides.
-set kept 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    $net clearGuides
-    incr kept
-  }
-}
-puts "eco: $kept nets keep their wires"
-
-# Fill the rows again
-set fill_cells {}
-foreach vt {L R SL} {
-  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${name}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-
-# Route the change
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-if {![design_is_routed]} {
-  error "Nets are left unrouted"
-}
-set report [open $reports/5_3_eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $report]]
-close $report
-if {$violations} {
-  write_db $build/5_3_eco_failed.odb
-  error "Routing the change left $violations violations"
-}
+report_stage 5_3_eco
 write_db $build/5_3_eco.odb
 puts "eco: wrote $build/5_3_eco.odb"
