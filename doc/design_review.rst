@@ -190,7 +190,8 @@ that covers it. Bench runs are named by their plusargs (see Test plan).
        the cap within 7 ``clk`` cycles, a list in flight uses the old cap or
        none, and the configuration leaves reset before the APB side takes
        its first access.
-     - ``test=cap_reset``
+     - ECO bench ``test=core_reset`` and ``test=apb_reset`` (see Test
+       plan, Hit cap in the ECO build)
    * - 18
      - Hit cap: the rule for roads after a write rests on an unstated
        completion time
@@ -202,7 +203,8 @@ that covers it. Bench runs are named by their plusargs (see Test plan).
        partition at most 4.4 ns after the edge that raises ``apb_pready``,
        so every road accepted no earlier than 6.6 ns before the completing
        edge uses the new cap. The interface states the rule with that figure.
-     - ``test=cap_write_race``
+     - ECO bench ``test=random`` (``cap_write``: 16 roads sent 2 cycles
+       after a write completes take the new cap)
    * - 19
      - Hit cap: values above 511 and the read-back are not defined
      - medium
@@ -212,7 +214,8 @@ that covers it. Bench runs are named by their plusargs (see Test plan).
      - Kept as designed and stated. The register keeps bits [8:0] of the
        write data, like ``CONTROL``, and the cap is the value modulo 512.
        Reads return those bits, and the port has no byte strobes.
-     - ``test=cap_write_range``
+     - ECO bench ``test=apb`` (read-back of values above 511). Lists cut
+       by such values are not walked.
    * - 20
      - Hit cap: the source of the read-back and the extent of the ECO are
        not given
@@ -223,7 +226,8 @@ that covers it. Bench runs are named by their plusargs (see Test plan).
        so a read returns the cap in use. The patch changes only the
        partition, whose 16-bit configuration pins already exist and are
        driven by the frozen spine.
-     - ``test=cap_readback``, also on the frozen build
+     - ECO bench ``test=apb``. On the frozen build the bench's ``test=apb``
+       reads 0 at the address.
    * - 21
      - Hit cap: a cut cannot be told from an event overflow or a corrupt
        link
@@ -234,7 +238,8 @@ that covers it. Bench runs are named by their plusargs (see Test plan).
      - The section states that the completion bit merges every layer and
        cause, and what can be inferred from ``OVERFLOW_EVENTS``. No cut
        counter is added, since only the existing flag is to be raised.
-     - ``test=cap_overflow_cause``
+     - ECO bench ``test=limits`` (``cap_lists``: overflow only on cut lists
+       or dropped hits, ``OVERFLOW_EVENTS`` only for dropped hits)
    * - 22
      - Hit cap: "hit 512 or later" gives two answers for a full event
      - medium
@@ -243,7 +248,8 @@ that covers it. Bench runs are named by their plusargs (see Test plan).
        overflow. Counting from 0, all 512 come out without.
      - The section names the 513th and later hits (index 512 and above)
        and gives the 512-hit list under caps 0 and 511.
-     - ``test=cap_full_event``
+     - ECO bench ``test=limits`` (``cap_lists``: lists of 512 and 515 hits
+       under caps of 0, 127, 128 and 511)
    * - 23
      - Hit cap: the cap does not limit storage and keeps the newest stored
        hits
@@ -255,7 +261,8 @@ that covers it. Bench runs are named by their plusargs (see Test plan).
      - Stated as designed, with the reasons. The 7-bit count saturates at
        127 and cannot be compared with larger caps at the writer, and
        keeping the oldest hits would cost a hop for every hit left out.
-     - ``test=cap_hot_superstrip``
+     - ECO bench ``test=limits`` (``cap_lists``: 515 hits on one
+       superstrip). A hot superstrip beside a small list is not run.
    * - 24
      - Hit cap: the overflow counter and status bit are said to count hits
      - low
@@ -264,7 +271,8 @@ that covers it. Bench runs are named by their plusargs (see Test plan).
      - ``OVERFLOW_EVENTS`` counts each closed event with dropped hits once,
        and ``STATUS`` bit 4 flags dropped hits in the event being written.
        A cap changes neither.
-     - ``test=cap_hot_superstrip`` (both registers read before and after)
+     - ECO bench ``test=limits`` (``OVERFLOW_EVENTS`` read before and
+       after). ``STATUS`` bit 4 is not read under a cap.
    * - 25
      - Hit cap: roads of one event can see different caps, and "no road in
        flight" cannot be checked
@@ -274,7 +282,7 @@ that covers it. Bench runs are named by their plusargs (see Test plan).
      - The section states that the cap is not tied to events, defines a
        road in flight as accepted with its completion not yet taken, and
        names the spine's ``STATUS`` [13:8] as their count.
-     - ``test=cap_same_event``
+     - ECO bench ``test=random`` (``cap_write``: caps written in mid-event)
    * - 26
      - Hit cap: the free outcome of a write during traffic is never checked
      - low
@@ -283,7 +291,8 @@ that covers it. Bench runs are named by their plusargs (see Test plan).
        would pass unseen.
      - The model accepts, for a road that can see either cap, the list
        under the old or the new cap on each layer, and nothing else.
-     - ``test=cap_write_in_flight``
+     - ECO bench ``test=random`` (``cap_write``: walks in flight keep
+       their cap, queued lists match either)
    * - 27
      - Hit cap: the cap path may not close in one cycle in a fixed
        placement

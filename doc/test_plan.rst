@@ -283,6 +283,90 @@ Figures
      - every run
      - ``clk`` cycles from time zero to the end of the run
 
+Hit cap in the ECO build
+------------------------
+
+The ECO build is tested by the same bench with ``eco/bench.patch`` applied
+to ``tb/`` and ``model/`` in the patched copy that ``make eco-source``
+builds. The sign-off command takes at most twelve runs, so the ECO build
+keeps the twelve runs of the frozen build and adds the cap checks to six of
+them. Two added parts, ``cap_lists`` and ``cap_write``, follow ``limits``
+and ``random``, and you can also run each alone with ``+test=cap_lists`` or
+``+test=cap_write``.
+
+The model keeps each layer's cap as the bench writes it, and takes for each
+road the caps in force when the road is accepted. It cuts a longer list to
+its N newest hits and then sets the road's overflow, as the specification's
+reference model for the cap states. The bench cannot see when a walker takes
+a list, so a cap write that starts while a road is in flight lets that
+road's list on the written layer match either the old or the new cap. The
+choice is dropped if the lane had already delivered a hit of the slot when
+the write started, because the walker had then taken the list before the
+write, and only the old cap is correct. A write that ends with ``pslverr``
+is taken back. A ``presetn`` pulse counts as a write of 0 to every layer,
+which stays open until 16 cycles after ``presetn`` rises, because the
+documents give no latency for the synchronized configuration reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Run
+     - Added in the ECO build
+     - Checks in addition
+   * - ``workload``
+     - ``HIT_CAP`` of every layer is read before the traffic
+     - ``HIT_CAP`` reads 0, so the throughput figure is taken with no cap.
+       ``latency`` is unchanged and also runs with no cap.
+   * - ``core_reset``
+     - Caps 200, 2, 3, 4, 1, 2, 3 and 4 on layers 0 to 7 before the
+       traffic, and a ``HIT_CAP`` write to layer 4 during the reset
+     - The write ends with ``pslverr`` without effect. Every cap reads back
+       unchanged after the reset and still cuts the lists of the restart.
+   * - ``apb_reset``
+     - Caps 1 to 8 on layers 0 to 7 before the traffic, and caps 8 to 1
+       before the ``presetn`` pulse. Each is written again after its read,
+       so that a write is the last access of every layer before
+       ``presetn``.
+     - Every cap reads 0 after each ``presetn``. Roads in flight across
+       ``presetn`` match the old cap or none.
+   * - ``limits``, then ``cap_lists``
+     - Four events. The first has on every layer a list of 5 hits, one of
+       the cap and one of the cap plus one, under caps 1, 4, 5, 6, none,
+       127, 128 and 129 (lists of 200 and 250 where there is no cap). The
+       second has lists of up to 512 hits under caps 511, none, 300, 128,
+       127, 2, 1 and 3. The third has 515 hits on one superstrip of layers
+       0 to 4 under caps none, 127, 128, 511 and 1. Roads read one list
+       with empty lists elsewhere, one list on every layer, or only empty
+       lists. The last has six roads of lists of 80 on every layer at six
+       walkers, under caps 60 to 67.
+     - Each list is cut to its newest N hits. Overflow is set only for a
+       cut list or dropped hits, so a list of exactly N hits and an empty
+       list's token carry none. ``OVERFLOW_EVENTS`` counts only the dropped
+       hits of the third event. Layer 7 shows six walkers busy on the
+       lists of 80, so every walker built cuts a list.
+   * - ``apb``
+     - ``HIT_CAP`` of every layer at reset and after the write of all ones,
+       values with bits above [8:0] set, a write at byte offset 3, and a
+       different cap on every layer. The walker counts are measured under
+       a cap of 511.
+     - ``HIT_CAP`` reads 0 at reset and then bits [8:0] of each write
+       (0x1FF after all ones, 0 after 0x200). Registers 0x5 to 0xF stay
+       spare.
+   * - ``random``, then ``cap_write``
+     - At one walker a layer, the caps of layers 0 to 3 are lowered to 7
+       while each walks a list of 300 with lists of 40 queued, and a cap of
+       100 is removed on layers 0 and 1 in mid-walk. Caps are written while
+       an event's lists of 12 hits are stored, a third before, during and
+       after the writes. Then 8 events of random traffic at six walkers
+       while caps of 0, 1, 2, 3, 5, 8, 20 and 300 are written at random,
+       and 16 roads each sent just after a cap write completes.
+     - Walks in flight keep their cap, lists queued behind them match
+       either cap, and a road accepted after the write takes the new one.
+       Caps written in mid-event keep the newest hits on both sides of the
+       write. The road after each write, accepted 2 cycles after the
+       transfer completes, takes the new cap.
+
 Running the bench
 -----------------
 
@@ -296,6 +380,9 @@ For a single run while you debug, build the bench with Verilator yourself
 and pass one entry, for example ``+test=stalls +period_ns=1.111``. The
 macro models in ``tb/models`` and a model of the clock gate cell must be on
 the file list.
+
+For the ECO build, run ``make eco-source`` and point the sign-off command at
+``build/eco/src/design.json``, with the macro models of the patched copy.
 
 Open points
 -----------
@@ -328,6 +415,16 @@ on reading into its own response queue during the hold, as the
 specification requires. The specification does not give the depth of that
 queue, so the check does not bound it more closely. The design gives 49
 beats on every lane.
+
+In the ECO build, a list that meets a cap write can mostly take either
+cap, so the bench checks it against both. Only a walk whose lane has
+delivered a hit of its slot before the write started, and a road accepted
+after the write has completed, have one correct result. ``cap_write`` fails
+if a long walk has ended before its write starts, so its mid-walk cases
+cannot pass without taking place, and it reports how many lists with a
+choice took each cap. The road driver offers a road in the cycle after it
+is queued, so the road sent after a write is accepted 2 cycles after the
+transfer completes and not in the first cycle.
 
 Weaknesses
 ----------
@@ -388,3 +485,17 @@ spine's use of those ports hides.
        tokens, which hold slots of their own, or for the one cycle of a
        scrub write, so the queue never fills that far. A bench of
        ``hru_layer`` on its own could send more requests than slots.
+
+In the ECO build, the mutant check's own draw leaves the two survivors at
+the top listed above. Draws 2 to 5 (``--seed``) were also run on the ECO
+build. They caught every mutant in the cap register, the hop counter and
+the walk guard but one, the compare of a link against the current hit
+stuck at 0, which removes the corrupt-link guard. No bench of ``hru`` can
+catch it, because no sequence at the ports gives a link that does not point
+to an older hit. For the same reason the bench cannot check that the guard
+and the cap end a walk at whichever limit comes first. The other survivors
+of those draws lie in logic that the ECO does not change (round robin,
+token bypass, reset stretch, counters, scrub quota, the opening of the road
+input and the spine's configuration write data). ``STATUS`` bit 4 is
+not read under a cap, so only ``OVERFLOW_EVENTS`` shows that a cut list is
+not counted as dropped hits.
