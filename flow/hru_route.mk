@@ -40,8 +40,9 @@ $(HRU_BUILD)/5_2_route.odb: $(HRU_BUILD)/5_1_grt.odb $(HRU_FLOW)/route.tcl scrip
 	  2>&1 | tee $(HRU_BUILD)/logs/5_2_check.log || { rm -f $@; exit 1; }
 
 # Repair slew, setup and hold on the extracted parasitics of the routed layout, and route the change
-$(HRU_BUILD)/5_3_eco.odb: $(HRU_BUILD)/5_2_route.odb $(HRU_FLOW)/eco.tcl $(HRU_ROUTE_COMMON)
-	$(HRU_OPENROAD:$(HRU_THREADS)=$(HRU_ROUTE_THREADS)) $(HRU_FLOW)/eco.tcl 2>&1 | tee $(HRU_BUILD)/logs/5_3_eco.log
+$(HRU_BUILD)/5_3_eco.odb: $(HRU_BUILD)/5_2_route.odb $(HRU_FLOW)/eco.tcl $(HRU_FLOW)/eco_apply.tcl $(HRU_ROUTE_COMMON)
+	$(HRU_OPENROAD) $(HRU_FLOW)/eco.tcl 2>&1 | tee $(HRU_BUILD)/logs/5_3_eco.log
+	$(HRU_OPENROAD) $(HRU_FLOW)/eco_apply.tcl 2>&1 | tee $(HRU_BUILD)/logs/5_3_eco_apply.log
 	openroad -exit -no_init -no_splash -threads $(HRU_THREADS) -db $@ scripts/check_top_floorplan.tcl \
 	  2>&1 | tee $(HRU_BUILD)/logs/5_3_check.log || { rm -f $@; exit 1; }
 

@@ -361,9 +361,11 @@ def read_log(path, pattern):
 def reported_chains(args):
     """Length and clock of each chain, and the scan flop count, as the flow's stitch and scan logs report them"""
     layer_line = read_log(args.layer_stitch_log, r"^Chain lengths: ([\d ]+)$")[-1]
+    if args.layer_restitch_log:
+        layer_line = read_log(args.layer_restitch_log, r"^restitch: clk chains from 0: ([\d ]+),")[-1]
     layer_lengths = [int(value) for value in layer_line.split()]
     layer_flops = int(read_log(args.layer_scan_log, r"^Swapped (\d+) flops for scan flops")[-1])
-    print(f"scan_chains: {args.layer_stitch_log} reports chains {layer_lengths}")
+    print(f"scan_chains: {args.layer_restitch_log or args.layer_stitch_log} reports chains {layer_lengths}")
     print(f"scan_chains: {args.layer_scan_log} reports {layer_flops} scan flops")
     if args.top == "hru_layer":
         return {chain: (length, "clk") for chain, length in enumerate(layer_lengths)}, layer_flops
@@ -372,12 +374,21 @@ def reported_chains(args):
         for chain, length in enumerate(layer_lengths):
             chains[len(layer_lengths) * layer + chain] = (length, "clk")
     for clock in CLOCK_PORTS:
-        first, values = read_log(args.top_stitch_log, rf"^stitch: {clock} chains from (\d+): ([\d ]+)$")[-1]
+        if args.top_restitch_log:
+            log = args.top_restitch_log
+            first, values = read_log(log, rf"^restitch: {clock} chains from (\d+): ([\d ]+),")[-1]
+        else:
+            log = args.top_stitch_log
+            first, values = read_log(log, rf"^stitch: {clock} chains from (\d+): ([\d ]+)$")[-1]
         for offset, length in enumerate(values.split()):
             chains[int(first) + offset] = (int(length), clock)
-        print(f"scan_chains: {args.top_stitch_log} reports {clock} chains from {first}: {values}")
+        print(f"scan_chains: {log} reports {clock} chains from {first}: {values}")
     top_flops = int(read_log(args.top_scan_log, r"^Swapped (\d+) flops for scan flops")[-1])
     print(f"scan_chains: {args.top_scan_log} reports {top_flops} scan flops in the spine")
+    if args.top_place_log:
+        copies = int(read_log(args.top_place_log, r"^boundary: (\d+) register copies")[-1])
+        top_flops += copies
+        print(f"scan_chains: {args.top_place_log} reports {copies} boundary register copies")
     return chains, top_flops + LAYERS * layer_flops
 
 
@@ -435,6 +446,9 @@ def main():
     parser.add_argument("--layer-scan-log", required=True)
     parser.add_argument("--top-stitch-log")
     parser.add_argument("--top-scan-log")
+    parser.add_argument("--layer-restitch-log")
+    parser.add_argument("--top-restitch-log")
+    parser.add_argument("--top-place-log")
     parser.add_argument("--config", required=True)
     args = parser.parse_args()
 

@@ -52,8 +52,9 @@ done
 
 # Check the inputs
 macros="tb/models/fakeram7_256x32.sv tb/models/fakeram_256x128.sv"
-inputs="$layer_netlist $layer_logs/4_stitch.log $layer_logs/3_scan.log $macros"
-[[ $level == hru ]] && inputs="$inputs $top_netlist $top_logs/4_stitch.log $top_logs/3_scan.log"
+inputs="$layer_netlist $layer_logs/4_stitch.log $layer_logs/5_1_cts.log $layer_logs/3_scan.log $macros"
+[[ $level == hru ]] && inputs="$inputs $top_netlist $top_logs/4_stitch.log $top_logs/4_place.log $top_logs/5_1_cts.log \
+  $top_logs/3_scan.log"
 for file in $inputs; do
   [[ -s $file ]] || fail "missing $file"
 done
@@ -94,10 +95,14 @@ fi
 
 # Trace the chains and write the testbench settings
 netlists=$layer_netlist
-trace_logs="--layer-stitch-log $layer_logs/4_stitch.log --layer-scan-log $layer_logs/3_scan.log"
+# The chains are stitched again down the clock tree, so their lengths come from the tree's log, and the
+# boundary registers copied at the top's placement add to the swapped scan flops.
+trace_logs="--layer-stitch-log $layer_logs/4_stitch.log --layer-restitch-log $layer_logs/5_1_cts.log"
+trace_logs="$trace_logs --layer-scan-log $layer_logs/3_scan.log"
 if [[ $level == hru ]]; then
   netlists="$top_netlist $layer_netlist"
-  trace_logs="$trace_logs --top-stitch-log $top_logs/4_stitch.log --top-scan-log $top_logs/3_scan.log"
+  trace_logs="$trace_logs --top-stitch-log $top_logs/4_stitch.log --top-restitch-log $top_logs/5_1_cts.log"
+  trace_logs="$trace_logs --top-place-log $top_logs/4_place.log --top-scan-log $top_logs/3_scan.log"
 fi
 echo "scan_shift: tracing the chains"
 trace=0

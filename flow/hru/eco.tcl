@@ -19,6 +19,10 @@ open_corners $build/5_2_route.odb {
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 report_stage 5_3_eco_before
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 # The change swaps threshold voltages only. A cell's three flavours share footprint and pins, so the routed
 # layout stays exactly as it is. An incremental detailed route on this database reported over 400,000 markers
@@ -138,5 +142,18 @@ foreach inst [lsort -unique $drivers] {
 puts "eco: $slew_swaps drivers sped up for slew"
 
 report_stage 5_3_eco
-write_db $build/5_3_eco.odb
-puts "eco: wrote $build/5_3_eco.odb"
+
+# Write the swaps for a session of their own
+# Extraction drops the router's patches from the database in memory, so the swaps are applied to the routed
+# database read afresh (eco_apply.tcl).
+set file [open $build/5_3_eco_swaps.tcl w]
+set swaps 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $masters [$inst getName]]} {
+    puts $file [list swap [$inst getName] $master]
+    incr swaps
+  }
+}
+close $file
+puts "eco: wrote $swaps swaps to $build/5_3_eco_swaps.tcl"
