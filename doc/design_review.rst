@@ -306,3 +306,94 @@ that covers it. Bench runs are named by their plusargs (see Test plan).
        move the negation to the read path. ``cfg_valid`` is high for one
        cycle per access.
      - ECO sign-off of ``hru_layer``, setup at SS (not run yet)
+   * - 28
+     - Scan chains stitched by location cross clock branches
+     - high
+     - In run T4 the top took 7,131 hold buffers after its tree, 5,938 of
+       them on direct scan hops between leaves and rows, and the partition
+       2,991, where the fast-corner hold misses sat.
+     - After the tree, each clock's flops are chained again in the order of
+       a walk down the tree, so nine hops in ten stay on one leaf and a
+       chain leaves a row's branch at most once. The partition's hold
+       buffers fell to 617 and the top's to 1,276.
+     - Runs R3 and T5 (``scripts/hold_buffers.tcl``), scan shift of both
+       levels (run S2)
+   * - 29
+     - Row 1's clock branch arrives late once routed
+     - high
+     - The delay chains were sized on placement estimates, which cannot see
+       the wires that detour round the keep-out, so row 1's spine arrived
+       about 40 ps late after extraction and 16 port registers lay 57.5 ps
+       off the mean.
+     - Row 1's sinks north and south of the keep-out get branches of their
+       own, and the chains are sized again on global-route parasitics for
+       the worse corner. The worst port register is 29.5 ps off the mean.
+     - ``make hru-clocks`` and sign-off's clocks check on run T5
+   * - 30
+     - ``road_ready`` misses setup through the reset chain
+     - medium
+     - The port enable ran from the core reset synchronizer through the
+       reset chain's gates and across the die to the north pin (-3.4 ps at
+       SS in run T4).
+     - ``port_ready`` holds every other term a cycle ahead, so the ports
+       see one gate after the synchronizer. A proof shows the port enable
+       unchanged from the second cycle on.
+     - ``make proofs``, bench, mutants and equivalence in sign-off of run T5
+   * - 31
+     - Slew repair at placement is never revisited
+     - medium
+     - 15 pins of run T4, most on buffers that placement's repair put on
+       long spine nets, reached 377 ps against 320 ps once extracted.
+     - Slew is repaired with a 20% margin at global route, and the routed
+       change speeds up every driver that still misses.
+     - Sign-off's electrical check on run T5
+   * - 32
+     - Hold misses remain after routing
+     - high
+     - 48 endpoints of run T4 missed hold at FF by up to 14.3 ps.
+     - Findings 28 and 29 remove most of the cause. The routed change times
+       the extracted layout and slows cells on failing hold paths by a
+       threshold voltage, which keeps the routing as it is.
+     - Sign-off's slack check on run T5 (hold +6.9 ps at FF in the flow's
+       final report)
+   * - 33
+     - The partition budgets do not hold on the spine side
+     - high
+     - Merged request and reset registers fed all eight partitions from one
+       place, and link and request registers sat up to 300 um from their
+       partition, so the spine took up to 697 ps of its 650 ps share.
+     - Every partition gets its own copy of each register that feeds it,
+       held beside its pins at placement. Every path but the scan
+       passthroughs and one reset now stays under 500 ps. The scan
+       passthroughs and the spine's capture of partition outputs need a
+       budget revision of both levels, which is open.
+     - Flat timing runs X2 and X3 (open, see ``signoff/pending``)
+   * - 34
+     - Flat timing judges against another reference than sign-off
+     - medium
+     - Run X1 counted the top's port budgets from a mean over every
+       register of the unit and left 856 endpoints unconstrained in
+       ``shift``.
+     - Flat timing takes the spine register nearest the mean, as sign-off
+       does, gives ``test_mode`` the tester's budget so that the clock
+       gates' test enables are timed, and fails on an unconstrained
+       endpoint.
+     - Flat timing runs X2 and X3
+   * - 35
+     - The flow's final report and sign-off disagree
+     - medium
+     - The flow read -17.0 ps on ``trk_ready`` inputs where sign-off passed
+       them, because the budgets' reference register was chosen before the
+       parasitics were read.
+     - Stages read their parasitics before the constraints, and the final
+       report times each mode as sign-off does.
+     - ``make hru-modes`` on runs T4 (-1.9 ps against sign-off's -3.4 ps)
+       and T5
+   * - 36
+     - The unit's size is not reported
+     - low
+     - The README gave each level's cells but not the unit's against the
+       plan's 192,000.
+     - The README and the specification give the unit's placed cells and
+       the corrected planned size of each level.
+     - Sign-off size figures of runs R3 and T5

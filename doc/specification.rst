@@ -464,6 +464,31 @@ macros take 4,213 um2, so 50% in this outline needs about 3,530 um2 of cells.
 The measured cell area decides the outline at RTL freeze, and logic is never
 added to fill it.
 
+Size
+^^^^
+
+The plan estimated about 22,000 cells for a partition and 16,000 for the
+spine, about 192,000 for the unit with 48 SRAMs. The built levels differ,
+and their corrected planned sizes are these:
+
+=========  ==================  ==================  ======================
+Level      Planned             After synthesis     Placed and routed
+=========  ==================  ==================  ======================
+Partition  22,000              13,830              15,370 (run R3)
+Spine      16,000              27,197              32,344 (run T5)
+Unit       192,000             137,837             155,304 and 48 SRAMs
+=========  ==================  ==================  ======================
+
+The partition is smaller than planned with ``WALKERS`` at 6, the top of its
+range. Its logic is dominated by the walkers, the table datapath and the
+queues, and the SRAMs hold what the estimate counted as storage. The spine
+is larger, because each of its eight lanes keeps a 16-entry response buffer
+of 28-bit words in flip-flops and the slot table keeps every road of the 32
+slots, 7,399 registers in all. The placed counts add the clock trees, the
+hold buffers on the restitched chains, the boundary register copies and
+repair, 11% in the partition and 19% in the spine. Counted as logic cells
+after synthesis, without buffers and ties, the unit has 127,664.
+
 North pins sit above the spine, in layer order, with the west links west of
 the road input. South pins sit below it, lanes in layer order, with APB to
 one side. The keep-out has a hard placement blockage and routing blockages on

@@ -36,6 +36,14 @@ T3     top, stitched placement     +0.35       0         +29.7   not run    not 
 T4     top, routed, GDS, from T3,  -3.4        -3.4      -14.3   0          0 router  n/a    spine 5,557
        extracted, SS and FF;                                                markers,
        sign-off FAIL                                                        DRC 0
+R3     partition, routed, GDS,     +81.1       0         +7.6    0          0 router  42.3%  2,278
+       chains restitched down the                                           markers,
+       tree; sign-off PASS                                                  DRC 0
+T5     top from synthesis on R3's  +11.1       0         +6.9    0          0 router  n/a    spine 5,166
+       views: boundary registers,                                           markers,
+       restitch, balance at global                                          DRC 0
+       route, routed change;
+       sign-off PASS
 =====  ==========================  ==========  ========  ======  =========  ========  =====  ===============
 
 Function runs
@@ -69,6 +77,26 @@ X1     ``make flat-timing`` on R2 and T4            every partition boundary met
                                                     unit hold -14.4 ps (FF), top
                                                     port setup -21.4 ps (SS), 856
                                                     unconstrained in ``shift``
+B2     ``make bench`` after the port enable         16 of 16 items pass;
+       register                                     ``hits_per_cycle`` 6.307,
+                                                    road latency 10
+P1     ``make proofs``                              port enable proved equal from
+                                                    the second cycle; fails on an
+                                                    expression off by one term
+X2     ``make flat-timing`` with sign-off's         whole unit as sign-off of T4;
+       reference, on R2 and T4                      0 unconstrained; spine side up
+                                                    to 697.4 ps on scan inputs
+S2     ``make scan-shift-hru_layer                  every chain of R3 and T5 shifts
+       scan-shift-hru``                             with no wrong bit
+X3     ``make flat-timing`` on R3 and T5            whole unit met in both modes
+                                                    (setup +10.4 ps SS, hold +6.9 ps
+                                                    FF); spine side over its share
+                                                    on scan passthroughs, one reset
+                                                    and the output hold side
+E1     ECO bench: ``signoff run`` of the bench,     12 runs pass on the ECO build,
+       coverage and mutants on                      5 fail on the frozen RTL;
+       ``build/eco/src``                            lines and branches 99.7%,
+                                                    mutants 26 to 29 of 30
 =====  ===========================================  =================================
 
 Records
@@ -83,8 +111,9 @@ Records
 * Top clock tree, routing and sign-off (runs T3 and T4)
 * Flat timing of the assembled unit (run X1)
 * Scan shift simulation (run S1)
+* Closure of both levels (runs R3 and T5)
 
 The pictures in ``images/`` are drawn by ``make pictures``: the placed
-ones (``scripts/layout_picture.tcl``) from the databases of run C1, which
-equal those of runs L2 and T2, and the routed ones
-(``scripts/gds_picture.py``) from the GDS of runs R2 and T4.
+ones (``scripts/layout_picture.tcl``) from the stitched databases of runs
+R3 and T5, and the routed ones
+(``scripts/gds_picture.py``) from the GDS of runs R3 and T5.

@@ -4,19 +4,19 @@ hru,bench_hits_per_cycle,6.307
 hru,bench_road_latency_cycles,10
 hru,bench_steady_end_ns,3568.4
 hru,bench_steady_start_ns,1953
-hru,cell_area_um2,5556.51
+hru,cell_area_um2,5166.35
 hru,core_area_um2,164410
 hru,die_area_um2,165288
 hru,excepted_endpoints,1074
 hru,exceptions,15
-hru,hold_slack_ns,-0.014325
+hru,hold_slack_ns,0.006905
 hru,max_delays_ns,11.111
 hru,period_ns,1.111
-hru,power_mw,293.603
-hru,setup_slack_ns,-0.003366
-hru,synth_cells,27650
-hru,timed_endpoints,31736
-hru,wire_length_um,330683
+hru,power_mw,293.806
+hru,setup_slack_ns,0.011057
+hru,synth_cells,27197
+hru,timed_endpoints,32048
+hru,wire_length_um,346347
 hru_layer,bench_cycles,3745
 hru_layer,bench_hits_per_cycle,6.307
 hru_layer,bench_road_latency_cycles,10
