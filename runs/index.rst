@@ -41,9 +41,9 @@ R3     partition, routed, GDS,     +81.1       0         +7.6    0          0 ro
        tree; sign-off PASS                                                  DRC 0
 T5     top from synthesis on R3's  +11.1       0         +6.9    0          0 router  n/a    spine 5,166
        views: boundary registers,                                           markers,
-       restitch, balance at global                                          DRC 0
-       route, routed change;
-       sign-off PASS
+       restitch, balance at                                                 DRC 0
+       global route, routed
+       change; sign-off PASS
 =====  ==========================  ==========  ========  ======  =========  ========  =====  ===============
 
 Function runs
