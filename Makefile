@@ -55,8 +55,13 @@ ci:
 	test $$failed -eq 0
 
 # Build both levels to GDS, then run the sign-off command at each level and every own check
-SIGNOFF_STEPS := hru_layer-signoff hru-signoff final-checks hru-clocks flat-timing scan-shift-hru_layer \
+# The first step signs the partition off while the top is built on its views, two jobs side by side.
+SIGNOFF_STEPS := levels hru-signoff final-checks hru-clocks flat-timing scan-shift-hru_layer \
   scan-shift-hru fourstate proofs views
+
+.PHONY: levels
+levels:
+	$(MAKE) --no-print-directory -j2 --output-sync=target hru_layer-signoff hru-layout
 
 signoff:
 	@passed=0; failed=0; \

@@ -6,7 +6,7 @@ HRU_LAYER_GDS := build/hru_layer/6_final.gds
 HRU_PLATFORM := $(FLOW_HOME)/platforms/asap7
 HRU_FINAL_FILES := $(HRU_BUILD)/6_final.odb $(HRU_BUILD)/6_final.def $(HRU_BUILD)/6_final.v $(HRU_BUILD)/6_final.spef
 
-.PHONY: hru-cts hru-grt hru-route hru-eco hru-final hru-modes hru-gds hru-clocks hru-signoff
+.PHONY: hru-cts hru-grt hru-route hru-eco hru-final hru-modes hru-gds hru-layout hru-clocks hru-signoff
 
 hru-cts: $(HRU_BUILD)/5_1_cts.odb
 hru-grt: $(HRU_BUILD)/5_1_grt.odb
@@ -15,6 +15,7 @@ hru-eco: $(HRU_BUILD)/5_3_eco.odb
 hru-modes: $(HRU_BUILD)/6_modes.done
 hru-final: $(HRU_BUILD)/6_final.odb
 hru-gds: $(HRU_BUILD)/6_final.gds
+hru-layout: $(HRU_BUILD)/6_final.gds $(HRU_BUILD)/6_modes.done
 
 # Clock tree, then setup and hold repair at both corners
 $(HRU_BUILD)/5_1_cts.odb: $(HRU_BUILD)/4_stitch.odb $(HRU_FLOW)/cts.tcl flow/common/scan.tcl $(HRU_ROUTE_COMMON)

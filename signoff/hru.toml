@@ -83,8 +83,8 @@ load_ff = 10
 [[timing.port]]
 name = ["scan_*", "test_mode"]
 modes = ["func"]
-input_ns = [0.0, 0.333]
-output_ns = [0.0, 0.333]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

@@ -34,19 +34,22 @@ stage = "layout"
 reason = "scan flops and chains are added at placement, and scan_mode only opens the clock gates for shift"
 
 # Partition budgets, one set for all eight copies in both orientations
+# The hold budgets carry the on-chip variation across the boundary that flat timing measured: inputs may change
+# 30 ps before the mean clock arrival, and outputs hold for 110 ps after it. In shift the outside takes the
+# tester's 3 ns and the crossing to the partition.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.65]
-output_ns = [0.0, 0.65]
+input_ns = [-0.03, 0.65]
+output_ns = [-0.11, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+input_ns = [-0.03, 4.0]
+output_ns = [-0.11, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

@@ -73,6 +73,38 @@ proc port_fed {flop} {
   return 0
 }
 
+# Whether a cell's logic ends only at one register's data pins, such as a hold register's own next-state mux
+proc feeds_only {cell flop} {
+  set pending [list $cell]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set inst [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$inst getName]]} continue
+    dict set seen [$inst getName] 1
+    if {[dict size $seen] > 64} {
+      return 0
+    }
+    set master [$inst getMaster]
+    if {$inst eq $flop} continue
+    if {[$master isSequential] || [$master isBlock]} {
+      return 0
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      if {[llength [[$output getNet] getBTerms]]} {
+        return 0
+      }
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+          lappend pending [$iterm getInst]
+        }
+      }
+    }
+  }
+  return 1
+}
+
 proc signal_output {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getSigType] eq "SIGNAL"} {
@@ -122,14 +154,50 @@ proc place_boundary_registers {inset} {
     }
   }
 
+  # Registers that also drive spine logic
+  # Such a register stays where that logic needs it, so no partition keeps it: a kept one pulled the register
+  # that also feeds the configuration reset tree to the first partition, and its pin took 692.7 ps of 650.
+  set chain_cells [dict create]
+  foreach path $paths {
+    lassign $path partition pin flop cells
+    foreach cell $cells {
+      dict set chain_cells [$flop getName] [$cell getName] 1
+    }
+  }
+  set shared [dict create]
+  foreach flop_name [dict keys $reach] {
+    set flop [$block findInst $flop_name]
+    set nets [list [[signal_output $flop] getNet]]
+    if {[dict exists $chain_cells $flop_name]} {
+      foreach cell_name [dict keys [dict get $chain_cells $flop_name]] {
+        lappend nets [[signal_output [$block findInst $cell_name]] getNet]
+      }
+    }
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        # Scan inputs don't count, since the chains are stitched again after placement.
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+        set load [$iterm getInst]
+        if {[[$load getMaster] getName] eq "hru_layer"} continue
+        if {[dict exists $chain_cells $flop_name] && [dict exists [dict get $chain_cells $flop_name] [$load getName]]} continue
+        if {[feeds_only $load $flop]} continue
+        dict set shared $flop_name 1
+      }
+      if {[llength [$net getBTerms]]} {
+        dict set shared $flop_name 1
+      }
+    }
+  }
+
   # Copy shared registers and their cells, one copy a partition
-  # The first partition that a register reaches keeps it.
+  # The first partition that a register reaches keeps it, unless the register also drives spine logic.
   set copies [dict create]
   set copied 0
   foreach path $paths {
     lassign $path partition pin flop cells
     set partitions [dict keys [dict get $reach [$flop getName]]]
-    if {[llength $partitions] == 1 || [lindex $partitions 0] eq [$partition getName]} {
+    if {![dict exists $shared [$flop getName]] &&
+        ([llength $partitions] == 1 || [lindex $partitions 0] eq [$partition getName])} {
       dict set held [$flop getName] $partition
       continue
     }
@@ -229,6 +297,7 @@ proc place_boundary_registers {inset} {
     $flop setPlacementStatus FIRM
     lappend held_insts $flop
   }
+  puts "boundary: [dict size $shared] registers also drive spine logic: [lsort [dict keys $shared]]"
   puts "boundary: $copied register copies, $removed cells removed, [llength $held_insts] registers held beside the pins, $free fed by ports left free"
   return $held_insts
 }

@@ -64,18 +64,19 @@ set_output_delay {*}$apb -max 4000 [get_ports {apb_prdata[*] apb_pready apb_pslv
 set_output_delay {*}$apb -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # Scan
-# The chains carry no data here, but the paths into SI and out of each chain's last flop are still timed. They
-# take the share of the period that shift gives them (3 ns of 10 ns), so 333 ps on clk and 3 ns on pclk.
-# Chains 0 to 38 shift on clk and chain 39 on pclk.
+# The chains carry no data here and the chip holds the scan pins still, but the paths into SI and out of each
+# chain's last flop are still timed. The scan pins on clk pass straight to the partitions' scan ports, whose
+# budget of 650 ps must also hold the crossing, up to 490 ps to the farthest partition (flat timing, SS), so
+# these pins take 100 ps. Chain 39 shifts on pclk and keeps 3 ns. Chains 0 to 38 shift on clk.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 39} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core -max 333 [get_ports [concat scan_en test_mode $core_scan_in]]
+set_input_delay {*}$core -max 100 [get_ports [concat scan_en test_mode $core_scan_in]]
 set_input_delay {*}$core -min 0 [get_ports [concat scan_en test_mode $core_scan_in]]
-set_output_delay {*}$core -max 333 [get_ports $core_scan_out]
+set_output_delay {*}$core -max 100 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$apb -max 3000 [get_ports {scan_in[39]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[39]}]

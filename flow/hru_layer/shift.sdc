@@ -26,22 +26,27 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Port budgets
-# The tester side of a shift cycle takes 3 ns of the 10 ns period on every port.
+# The tester side of a shift cycle takes 3 ns of the 10 ns period on the top's ports, and the crossing from a
+# top pin to the farthest partition takes up to about 0.5 ns, so the outside gets 4 ns on every port. The hold
+# budgets are those of the functional mode, since the clock tree is the same.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+set outside_max 4000
+set input_min -30
+set output_min -110
 
 # Scan
-set_input_delay {*}$outside -max 3000 [get_ports {scan_en scan_mode scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_mode scan_in[*]}]
-set_output_delay {*}$outside -max 3000 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max $outside_max [get_ports {scan_en scan_mode scan_in[*]}]
+set_input_delay {*}$outside -min $input_min [get_ports {scan_en scan_mode scan_in[*]}]
+set_output_delay {*}$outside -max $outside_max [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min $output_min [get_ports {scan_out[*]}]
 
 # Functional ports
 set functional_inputs [get_ports {rst_n cfg_rst_n link_valid link_eoe link_data[*] req_* resp_ready evt_release
   evt_release_buffer cfg_valid cfg_write cfg_address[*] cfg_write_data[*]}]
 set functional_outputs [get_ports {link_ready resp_valid resp_slot[*] resp_hit[*] resp_last resp_overflow
   resp_token_* evt_close evt_close_buffer cfg_read_data[*]}]
-set_input_delay {*}$outside -max 3000 $functional_inputs
-set_input_delay {*}$outside -min 0 $functional_inputs
-set_output_delay {*}$outside -max 3000 $functional_outputs
-set_output_delay {*}$outside -min 0 $functional_outputs
+set_input_delay {*}$outside -max $outside_max $functional_inputs
+set_input_delay {*}$outside -min $input_min $functional_inputs
+set_output_delay {*}$outside -max $outside_max $functional_outputs
+set_output_delay {*}$outside -min $output_min $functional_outputs
