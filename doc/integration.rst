@@ -87,7 +87,7 @@ Ports                               Clock   Budget         Reason
 ==================================  ======  =============  =====================
 ``hit_ready``, ``road_ready`` out   clk     500 ps         as the fitter side
 ``trk_ready`` in                    clk     555 ps         as the hit links
-``scan_*``, ``test_mode``           clk     333 ps in      held static in
+``scan_*``, ``test_mode``           clk     100 ps in      held static in
                                             ``func``,      ``func``, shifted at
                                             3 ns in        100 MHz
                                             ``shift``
@@ -108,12 +108,17 @@ partition.
 One set of budgets holds for all eight copies in both orientations. Every
 partition port is registered at both ends.
 
-==========================  ==========  ==========
-Ports                       Input       Output
-==========================  ==========  ==========
-All ports, ``func``         650 ps      650 ps
-All ports, ``shift``        3 ns        3 ns
-==========================  ==========  ==========
+=======================  ==========  ==========  ==========  ==========
+Ports                    Input max   Input min   Output max  Output min
+=======================  ==========  ==========  ==========  ==========
+All ports, ``func``      650 ps      -30 ps      650 ps      -110 ps
+All ports, ``shift``     4 ns        -30 ps      4 ns        -110 ps
+=======================  ==========  ==========  ==========  ==========
+
+The minimum delays are the hold budgets. A partition output holds for
+110 ps after the mean clock arrival at the port registers, and an input may
+change 30 ps before it, because the clock paths of a boundary path take
+opposite derates over the whole tree.
 
 Scan
 ----

@@ -522,6 +522,9 @@ Derate on SRAM arcs (typical view)     10%
 SRAM clock to output, derated          240 ps
 Partition input delay, all ports       650 ps
 Partition output delay, all ports      650 ps
+Partition input hold budget            -30 ps
+Partition output hold budget           -110 ps
+Partition budgets in ``shift``         4 ns
 =====================================  =========
 
 A register-to-register path has 1,111 ps less 35 ps and 5% on both clock
@@ -531,6 +534,23 @@ partition, which holds a register and a few buffers. The spine keeps the
 same 426 ps on its side for its register and buffers, and the 650 ps budget
 covers the crossing of up to about 420 um of wire and buffers. The one set
 holds for all eight copies in both orientations, which flat timing checks.
+
+The hold budgets carry the on-chip variation that neither level sees whole.
+On a boundary path the launch clock takes the early derate and the capture
+clock the late one over the top's tree as well as the partition's, and the
+removal of common path pessimism is lost at the split. Flat timing of runs
+R3 and T5 measured the spine capturing partition outputs up to 92.1 ps
+after the mean arrival (SS), and partition inputs seeing spine data up to
+13.3 ps earlier than the partition's own view (FF). A partition output must
+therefore hold for 110 ps after the mean arrival, and an input may change
+30 ps before it.
+
+In ``shift`` the tester takes 3 ns of the 10 ns period at the top's pins,
+and the crossing from a top pin to the farthest partition adds up to about
+0.5 ns, so the partition's ports take 4 ns outside. In ``func`` the top's
+scan pins on ``clk`` take 100 ps, because they pass straight to the
+partitions' scan ports, and the crossing (up to 490 ps) must fit in the
+partition's 650 ps.
 
 Power grid
 ----------
