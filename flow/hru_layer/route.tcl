@@ -21,7 +21,16 @@ report_stage 5_1_grt_before_repair
 # Repair slew and capacitance, then setup and hold, with global-route parasitics
 repair_design
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
+
+# Repair hold at the inputs against a tighter budget
+# Global routing reads a long input net slower than extraction does, and the budgets' reference register comes
+# out earlier once routed, so scan_in[1] lost 16 ps of hold from global route to the routed database and missed
+# by 4.8 ps at sign-off (run R4). Inputs are repaired against a budget 20 ps tighter, which is then restored.
+set port_hold_extra 20.0
+set budget_inputs [delete_from_list [all_inputs] [get_ports clk]]
+set_input_delay {*}$::outside -min [expr {$::input_min - $port_hold_extra}] $budget_inputs
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_input_delay {*}$::outside -min $::input_min $budget_inputs
 
 # Legalize the repair buffers and route their nets
 global_route -start_incremental
