@@ -15,6 +15,7 @@ all: hru-place
 -include flow/hru.mk
 -include flow/hru_layer_route.mk
 -include flow/hru_route.mk
+-include flow/hru_eco.mk
 -include flow/handoff.mk
 -include flow/flat.mk
 -include tests/scan.mk
@@ -55,13 +56,14 @@ ci:
 	test $$failed -eq 0
 
 # Build both levels to GDS, then run the sign-off command at each level and every own check
-# The first step signs the partition off while the top is built on its views, two jobs side by side.
+# The first step signs the partition off while the top is built on its views, two jobs side by side. It keeps
+# going past a failed partition sign-off, so that the top is still built and judged.
 SIGNOFF_STEPS := levels hru-signoff final-checks hru-clocks flat-timing scan-shift-hru_layer \
   scan-shift-hru fourstate proofs views
 
 .PHONY: levels
 levels:
-	$(MAKE) --no-print-directory -j2 --output-sync=target hru_layer-signoff hru-layout
+	$(MAKE) --no-print-directory -k -j2 --output-sync=target hru_layer-signoff hru-layout
 
 signoff:
 	@passed=0; failed=0; \

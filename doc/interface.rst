@@ -217,13 +217,14 @@ Reg      Name                 Type  Reset   Contents
                                             the event closes
 0x3      ``OVERFLOW_EVENTS``  RO            events with dropped hits,
                                             saturating at 0xFFFF
-0x4      ``HIT_CAP``          RW    0x0000  [8:0] hits returned per list, 0
-                                            for no cap (ECO build). A write
-                                            keeps bits [8:0] of its data.
-                                            In the frozen build a spare that
-                                            reads as zero and ignores writes
-0x5 to   spare                RW    0x0000  reads as zero, writes have no
-0xF                                         effect
+0x4      ``HIT_CAP``          RW    0x0000  [8:0] hits returned per list,
+                                            1 to 511, or 0 for no cap (ECO
+                                            build). A write keeps bits [8:0]
+                                            of its data. In the frozen build
+                                            a spare that reads as zero and
+                                            ignores writes
+0x5 to   spare                RO            reads as zero, writes are
+0xF                                         ignored
 =======  ===================  ====  ======  ===============================
 
 The active walker count takes effect for the next list handed out. A value

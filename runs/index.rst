@@ -44,6 +44,14 @@ T5     top from synthesis on R3's  +11.1       0         +6.9    0          0 ro
        restitch, balance at                                                 DRC 0
        global route, routed
        change; sign-off PASS
+R4     partition, routed, GDS,     +56.8       0         -4.8    0          0 router  42.6%  2,322
+       revised budgets; sign-off                                            markers,
+       FAIL (hold at FF on                                                  DRC 0
+       ``scan_in[1]``)
+R5     partition, routed, GDS,     +68.6       0         +11.0   0          0 router  42.6%  2,324
+       input hold repaired                                                  markers,
+       against a tighter budget;                                            DRC 0
+       sign-off PASS
 =====  ==========================  ==========  ========  ======  =========  ========  =====  ===============
 
 Function runs

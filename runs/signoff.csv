@@ -22,15 +22,15 @@ hru_layer,bench_hits_per_cycle,6.307
 hru_layer,bench_road_latency_cycles,10
 hru_layer,bench_steady_end_ns,3568.4
 hru_layer,bench_steady_start_ns,1953
-hru_layer,cell_area_um2,2277.95
+hru_layer,cell_area_um2,2324.02
 hru_layer,core_area_um2,15495
 hru_layer,die_area_um2,15495
 hru_layer,excepted_endpoints,0
 hru_layer,exceptions,2
-hru_layer,hold_slack_ns,0.007601
+hru_layer,hold_slack_ns,0.011014
 hru_layer,period_ns,1.111
-hru_layer,power_mw,35.4105
-hru_layer,setup_slack_ns,0.081108
+hru_layer,power_mw,35.4483
+hru_layer,setup_slack_ns,0.068552
 hru_layer,synth_cells,13830
 hru_layer,timed_endpoints,12898
-hru_layer,wire_length_um,102620
+hru_layer,wire_length_um,103350

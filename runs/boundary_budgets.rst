@@ -1,0 +1,95 @@
+Boundary budgets, second attempt
+================================
+
+Flat timing of runs R3 and T5 (run X3) met setup and hold over the whole
+unit, but failed the split of each boundary path between the spine and the
+partition. Four causes were found, and each was fixed at both levels in
+commit ed0e3d8:
+
+=================================  ====================  =====================
+Miss in run X3                     Cause                 Fix
+=================================  ====================  =====================
+Scan passthroughs took up to       the top's own budget  the top's ``func``
+820 ps of the partition's 650 ps   on its scan pins      scan budget on clk
+(``func``) and more than its 3 ns  (333 ps, 3 ns) left   goes to 100 ps, the
+(``shift``)                        the crossing no       partition's ``shift``
+                                   share                 budget to 4 ns
+``cfg_rst_n`` to ``u_layer0``      the copy rule left    a register that also
+took 692.7 ps                      the original with     drives spine logic is
+                                   the first partition,  copied for every
+                                   though it also feeds  partition
+                                   the reset tree
+The spine captured partition       the launch clock      outputs hold for
+outputs up to 92.1 ps (SS) after   takes the early       110 ps after the mean
+the mean, against ``-min 0``       derate and the        (``-min -110``)
+                                   capture clock the
+                                   late one over the
+                                   whole tree
+Partition inputs saw spine data    the same derate, on   inputs may change
+up to 13.3 ps (FF) earlier than    the input side        30 ps before the mean
+the partition's own view                                 (``-min -30``)
+=================================  ====================  =====================
+
+The reasons are derived in the specification (Floorplan, Timing budgets).
+The register copy rule now traces each boundary register's other loads
+through logic, and a register whose logic ends only at its own data pin (a
+hold register's next-state multiplexer) still counts as unshared. At the top
+four registers drive spine logic and are copied for every partition, which
+gives 81 copies where T5 had 77::
+
+    boundary: 4 registers also drive spine logic: {u_reset/cfg_rst_n$_DFF_P_} {u_reset/layer_rst_n\[0\]$_DFF_P_} {u_road/release_event$_DFFE_PP_} {u_road/release_valid$_SDFF_PN0_}
+    boundary: 81 register copies, 81 cells removed, 616 registers held beside the pins, 8 fed by ports left free
+
+Run R4: the partition under the new budgets
+-------------------------------------------
+
+Run R4 is the partition of ``make signoff`` on a clean checkout of commit
+ed0e3d8. Routing was clean, and sign-off failed on one hold path at FF::
+
+    hold/func/FF  fail  -0.004817 ns (at least 0), scan_in[1] to u_table/modified_word[12]$_DFF_P_/SI; 1 of 6389 endpoints miss
+    SIGNOFF FAIL hru_layer (not signed off): 26 passed; failed: slack, record
+
+The path has no hold buffer. At global route it had 19.0 ps at FF, above
+the 16 ps that the repair keeps, and it lost 16 ps by the routed database:
+the long input net read 13 ps slower at global route than extracted (53.4
+ps against 40.6 ps from the port buffer to SI), and the budgets' reference
+register came out 10 ps earlier once routed. Sign-off's extraction took
+another 7 ps.
+
+Run R5: inputs repaired against a tighter budget
+------------------------------------------------
+
+Commit 567a50b repairs hold at the inputs against a budget 20 ps tighter at
+global route, and restores it afterwards. Run R5 is R4 rerouted from its
+clock tree with that change. It was then built again from synthesis in an
+empty build folder (``make hru-layout`` at 8 threads), which gave the same
+flow figures (setup +48.4 ps at SS, hold +8.7 ps at FF in the final report),
+and sign-off of that build passes and records its figures
+(``signoff run signoff/hru_layer.toml --record``)::
+
+    PASS  slack        36 of 36 items passed, 106 s
+    SIGNOFF PASS hru_layer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============================  ===========  ===========  ===========
+Partition                      R3           R4           R5
+=============================  ===========  ===========  ===========
+Setup, SS                      +81.1 ps     +56.8 ps     +68.6 ps
+Hold, FF                       +7.6 ps      -4.8 ps      +11.0 ps
+Placed cells                   15,370       15,972       16,002
+Cell area                      2,278 um2    2,322 um2    2,324 um2
+Utilization                    42.3%        42.6%        42.6%
+Clock slew, TT                 58.7 ps      57.2 ps      57.9 ps
+Power                          35.41 mW     35.45 mW     35.45 mW
+=============================  ===========  ===========  ===========
+
+The hold budgets cost hold buffers on the port paths
+(``scripts/hold_buffers.tcl``):
+
+==================  ======  ======
+Hold buffers        R3      R5
+==================  ======  ======
+Port paths          286     694
+Scan hops           315     309
+Functional          16      97
+All                 617     1,100
+==================  ======  ======
