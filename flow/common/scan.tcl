@@ -438,7 +438,16 @@ proc remove_dead_buffers {net kept} {
     }
     set buffer [$driver getInst]
     set input [[single_input $buffer] getNet]
-    odb::dbInst_destroy $buffer
+
+    # Destroying the buffer here left a stale pin in the timer, and the next repair_design stopped with ORD-2018,
+    # so the buffer is only disconnected and listed in ::dead_buffers, for the caller to destroy after its last
+    # timing step.
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL"} {
+        $iterm disconnect
+      }
+    }
+    lappend ::dead_buffers $buffer
     odb::dbNet_destroy $net
     incr removed
     set net $input

@@ -155,6 +155,7 @@ close $file
 # Chains stitched by location hop between leaves and rows on most flops, and each such hop took a hold buffer.
 # In the order of the tree, nine hops in ten stay on one leaf.
 source $flow/../common/scan.tcl
+set ::dead_buffers {}
 restitch_by_clock clk scan_in scan_out $core_first_chain $core_chains
 restitch_by_clock pclk scan_in scan_out $apb_first_chain $apb_chains
 estimate_parasitics -placement
@@ -185,5 +186,11 @@ estimate_parasitics -placement
 global_connect
 
 report_stage 5_1_cts
+
+# Destroy the scan buffers that the restitch freed
+foreach buffer $::dead_buffers {
+  odb::dbInst_destroy $buffer
+}
+puts "cts: [llength $::dead_buffers] dead scan buffers destroyed"
 write_db $build/5_1_cts.odb
 puts "cts: wrote $build/5_1_cts.odb"

@@ -180,6 +180,7 @@ estimate_parasitics -placement
 # Restitch the chains down the tree
 # Chains stitched by location hop between leaves on most flops, and each such hop took a hold buffer. In the
 # order of the tree, nine hops in ten stay on one leaf.
+set ::dead_buffers {}
 restitch_by_clock $scan_clock $scan_in_port $scan_out_port 0 $scan_chains
 estimate_parasitics -placement
 repair_design
@@ -207,4 +208,10 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 report_stage 5_1_cts
+
+# Destroy the scan buffers that the restitch freed
+foreach buffer $::dead_buffers {
+  odb::dbInst_destroy $buffer
+}
+puts "cts: [llength $::dead_buffers] dead scan buffers destroyed"
 save_stage 5_1_cts $::env(SDC_FILE)
