@@ -14,6 +14,7 @@ all: hru-place
 -include flow/hru_layer.mk
 -include flow/hru.mk
 -include flow/hru_layer_route.mk
+-include flow/hru_layer_eco.mk
 -include flow/hru_route.mk
 -include flow/hru_eco.mk
 -include flow/handoff.mk
@@ -59,7 +60,8 @@ ci:
 # The first step signs the partition off while the top is built on its views, two jobs side by side. It keeps
 # going past a failed partition sign-off, so that the top is still built and judged.
 SIGNOFF_STEPS := levels hru-signoff final-checks hru-clocks flat-timing scan-shift-hru_layer \
-  scan-shift-hru fourstate proofs views
+  scan-shift-hru hru_layer_eco-signoff hru_eco-signoff hru_eco-clocks flat-timing-eco scan-shift-hru_layer_eco \
+  scan-shift-hru_eco fourstate proofs views
 
 .PHONY: levels
 levels:

@@ -75,3 +75,12 @@ flat-dry-run:
 	echo 'read_db $(FLAT_PLACED); write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $(FLAT_TOP_NETLIST); write_def $(FLAT_TOP_DEF)' \
 	  | openroad -exit -no_init -no_splash -threads $(FLAT_THREADS)
 	$(FLAT_ALL)
+
+# Time the top with the hit-cap partition, in a folder of its own
+.PHONY: flat-timing-eco
+
+flat-timing-eco: FLAT_BUILD = build/flat/eco
+flat-timing-eco: FLAT_TOP_DIR = build/hru_eco
+flat-timing-eco: FLAT_LAYER_DIR = build/hru_layer_eco
+flat-timing-eco:
+	$(FLAT_ALL)

@@ -52,6 +52,11 @@ R5     partition, routed, GDS,     +68.6       0         +11.0   0          0 ro
        input hold repaired                                                  markers,
        against a tighter budget;                                            DRC 0
        sign-off PASS
+E2     partition hit cap, ECO on  +40.3       0         +11.8   0          62        42.8%  2,346
+       R5's routed database;                                                corner-
+       sign-off FAIL (routing,                                              spacing
+       DRC)                                                                 markers,
+                                                                            DRC 33
 =====  ==========================  ==========  ========  ======  =========  ========  =====  ===============
 
 Function runs
@@ -120,6 +125,8 @@ Records
 * Flat timing of the assembled unit (run X1)
 * Scan shift simulation (run S1)
 * Closure of both levels (runs R3 and T5)
+* Boundary budgets, second attempt (runs R4 and R5)
+* Hit cap on the routed partition (run E2)
 
 The pictures in ``images/`` are drawn by ``make pictures``: the placed
 ones (``scripts/layout_picture.tcl``) from the stitched databases of runs

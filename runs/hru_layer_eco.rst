@@ -1,0 +1,72 @@
+Hit cap on the routed partition
+===============================
+
+Run E2 takes the hit cap as an engineering change on run R5's routed
+partition (``make hru_layer_eco-route``, ``hru_layer_eco-gds``,
+``hru_layer_eco-views`` and ``hru_layer_eco-signoff``, in a build folder of
+its own holding a copy of R5). The stage synthesizes the patched RTL with
+the frozen settings, compares it with the frozen synthesis and copies the
+changed registers' fan-in cones into the database. Since that run, two
+lines that wrote an unused DEF and one unused table of the patch script
+were deleted. They had no effect on the layout.
+
+The patch script found the changed endpoints and the new registers::
+
+    eco_cones: 15 new registers: u_cfg/access_data[3] ... u_cfg/access_data[8] u_cfg/hit_cap[0] ... u_cfg/hit_cap[8]
+    eco_cones: 200 new gates, 15 new registers, 63 endpoints rewired, 102 nets of the layout reused
+
+and the stage placed, stitched and repaired the change on the layout::
+
+    eco: the frozen partition has 16008 cells, so the change may add or resize 320
+    eco: stitched 15 flops between u_cfg/cfg_read_data\[3\]$_SDFFE_PN0P_ and u_cfg/cfg_read_data\[8\]$_SDFFE_PN0P_
+    eco: chain lengths 748 733 733 734
+    eco: 274 cells added, 0 resized and 65 removed, against 320
+    eco: global route slow setup 58.3 ps, hold 34.8 ps
+    eco: global route fast setup 241.0 ps, hold 7.3 ps
+
+The 274 cells are 200 gates, 15 scan flops, 6 port buffers and 53 hold
+buffers. The 65 removed cells are the old next-state gates of the walkers'
+hop counters and the old read multiplexer, which nothing reads any more.
+They are listed under ``except`` in the change's ``[frozen]`` table.
+
+Routing
+-------
+
+The router holds every untouched net as special wires and routes only the
+changed nets and the 227 nets whose wires cross a new cell. Its own count
+fell from 637 markers to 0 in five passes, but sign-off found 62
+corner-spacing markers, each between a routed net and a held one::
+
+    FAIL  routing  rules/Corner_Spacing/M2: 18, M3: 41, M4: 3
+    FAIL  drc      M2.S.6: 9, M3.S.6: 24 (36 of 162 windows)
+    SIGNOFF FAIL hru_layer_eco (not signed off): 26 passed; failed: routing, drc, record
+
+The router keeps no corner spacing against special wires, so the held
+nets next to each marker must be released and routed again inside the
+stage. That fix was not finished, and the three failing checks stand in
+``signoff/pending``.
+
+Results
+-------
+
+=============================  ===========  ===========
+Partition                      R5 (frozen)  E2 (change)
+=============================  ===========  ===========
+Setup, SS                      +68.6 ps     +40.3 ps
+Hold, FF                       +11.0 ps     +11.8 ps
+Placed cells                   16,002       16,211
+Cell area                      2,324 um2    2,346 um2
+Utilization                    42.6%        42.8%
+Router markers (sign-off)      0            62
+Power on the workload          35.45 mW     35.33 mW
+=============================  ===========  ===========
+
+The worst setup path (``cfg_rst_n`` to ``cfg_read_data[10]``, +21.9 ps in
+the stage's extraction) is an old path, slowed by hold buffers that the
+change added on that input. The abstract is byte-identical to R5's, which
+the views rule checks. Equivalence against the patched RTL's synthesis,
+the frozen placement and pins, bench, coverage, mutants, clocks, IR drop
+and LVS pass in sign-off. The build folder lay outside the checkout's
+parent, so sign-off's lock comparison had nothing to compare (N/A). ``make scan-shift-hru_layer_eco`` shifts all four
+chains (2,948 scan flops) with no wrong bit. The top with the changed
+partition (``signoff/hru_eco.toml``) was not run on this build.
