@@ -93,3 +93,14 @@ Scan hops           315     309
 Functional          16      97
 All                 617     1,100
 ==================  ======  ======
+
+The floorplan check of R5's final database first failed on chain 0::
+
+    FAIL chain 0 is broken after 0 flops (0 scan loads)
+    FAIL 733 of 2933 scan flops are on no chain
+
+The chain was whole. ``scan_in[0]`` reaches its first flop through the port
+buffer and seven hold buffers, and the check searched only eight cells
+deep. With a search of 32 cells it passes (four chains of 733 and 734
+flops), and the scan shift simulation of R5 (run S3) shifts every chain
+with no wrong bit.

@@ -106,6 +106,8 @@ X3     ``make flat-timing`` on R3 and T5            whole unit met in both modes
                                                     FF); spine side over its share
                                                     on scan passthroughs, one reset
                                                     and the output hold side
+S3     ``make scan-shift-hru_layer`` on R5          4 chains of 733 and 734 flops
+                                                    shift with no wrong bit
 E1     ECO bench: ``signoff run`` of the bench,     12 runs pass on the ECO build,
        coverage and mutants on                      5 fail on the frozen RTL;
        ``build/eco/src``                            lines and branches 99.7%,

@@ -135,10 +135,12 @@ foreach entry $halos {
 puts "Checked [llength $halos] macros"
 
 # Scan chains from scan_in to scan_out, one clock each, covering every scan flop
+# A hop can pass through a port buffer and the hold buffers on both sides of it, eight in all on scan_in[0] of
+# run R5, so the search goes 32 cells deep.
 proc scan_loads {net} {
   set found {}
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
     set next_nets {}
     foreach current $nets {
       foreach bterm [$current getBTerms] {

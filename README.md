@@ -10,41 +10,47 @@ keep-out on the spine.
 
 ![Routed top level, run T5](runs/images/hru_routed_small.png)
 
-Both levels are signed off on the closure build: `signoff run
-signoff/hru_layer.toml` ends in SIGNOFF PASS on run R3, and `signoff run
-signoff/hru.toml` in SIGNOFF PASS on run T5. Flat timing of the
-assembled unit (run X3) meets setup and hold in both modes at both corners,
-but it still fails on how the boundary paths split between the levels'
-budgets, which stands in `signoff/pending`. The late change (the
-per-superstrip hit cap) has its specification, review, RTL patch and bench
-patch; its engineering change on the partition database is not finished.
+The partition is signed off under the revised boundary budgets:
+`signoff run signoff/hru_layer.toml` ends in SIGNOFF PASS on run R5, which
+was built again from synthesis in an empty build folder with the same
+figures. The top on R5's views (run T6) is being rebuilt and has no
+sign-off run yet. The last top signed off, run T5, was built on the
+partition of run R3, under the budgets that flat timing (run X3) showed to
+be split wrongly between the levels. The late change (the per-superstrip hit
+cap) is an engineering change on R5's routed database (run E2) that meets
+timing and the 2% cell limit but fails sign-off on 62 corner-spacing
+markers, and the top around it has not been run. Release 1.0 has not been
+made.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, built from the flow as
-committed in 9292c28 with the routed change's two sessions of 2f8a12e
-(see `runs/hru_closure.rst`). The run table and a record of each run are in
-`runs/`.
+Figures come from the runs named in the last column. The partition figures
+of R5 come from commit 567a50b and those of E2 from commit 0b57c10. The top
+figures of T5 come from the flow as committed in 9292c28 with the routed
+change of 2f8a12e (see `runs/hru_closure.rst`). The run table and a record of
+each run are in `runs/`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, partition, routed and extracted | 1.111 ns at SS, 0.63 V, 100 C | setup +81.1 ps (SS), hold +7.6 ps (FF) | R3 |
-| Core clock, top, routed and extracted | 1.111 ns at SS | setup +11.1 ps (SS), hold +6.9 ps (FF) | T5 |
-| Flat timing of the unit, both modes, SS and FF | no violation, each side within its share | whole unit: setup +10.4 ps (SS), hold +6.9 ps (FF); spine side over its share on the scan passthroughs (up to 820 ps), one reset and the output hold side | X3 |
+| Core clock, partition, routed and extracted | 1.111 ns at SS, 0.63 V, 100 C | setup +68.6 ps (SS), hold +11.0 ps (FF) | R5 |
+| Core clock, partition with the hit cap | 1.111 ns at SS | setup +40.3 ps (SS), hold +11.8 ps (FF) | E2 |
+| Core clock, top, routed and extracted | 1.111 ns at SS | setup +11.1 ps (SS), hold +6.9 ps (FF) on R3's views; not yet measured on R5's | T5 |
+| Flat timing of the unit, both modes, SS and FF | no violation, each side within its share | whole unit: setup +10.4 ps (SS), hold +6.9 ps (FF); spine side over its share on the scan passthroughs, one reset and the output hold side | X3 |
+| Hit cap change, cells added or resized | at most 2% of the partition (320 of 16,008) | 274 added, 0 resized | E2 |
 | Sustained workload, four active walkers | at least 6 hits a cycle | 6.307 | B2 |
 | Road latency, no contention | at most 13 cycles | 10 | B2 |
-| Unit cells | about 192,000 and 48 SRAMs | 155,304 placed (8 x 15,370 and 32,344) and 48 SRAMs; 127,664 logic cells over both levels after synthesis (`all_levels_cells`) | R3, T5 |
-| Partition utilization | 50% | 42.3% | R3 |
-| SLVT share, each level | at most 25% | 0.3% partition, 2.2% top | R3, T5 |
-| Coverage | 90% of lines and branches | 99.7% and 99.7% | T5 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; partition 28 of 30, 20 of 20 | R3, T5 |
-| Static IR drop | 0.5% partition, 1.5% top | partition 0.40%, top 1.37% | R3, T5 |
-| Clock slew at TT | at most 60 ps | partition 58.7 ps, top 35.3 ps | R3, T5 |
-| Port registers off their mean clock arrival | at most 30 ps (own), 55.6 ps (sign-off) | partition 24.3 ps, top 29.5 ps | R3, T5 |
-| Hold buffers | none planned | partition 617, top 1,276 (R2 and T4: 2,991 and 7,155) | R3, T5 |
-| Routing, DRC and LVS | clean | both levels: no router marker, DRC 0 (344 of 1,720 windows at the top), LVS pass | R3, T5 |
-| Scan shift, every chain at both levels | no wrong bit | 4 partition chains and 40 top chains shift | S2 |
-| Power on the workload | none set | partition 35.4 mW, top 293.8 mW | R3, T5 |
+| Unit cells | about 192,000 and 48 SRAMs | 160,360 placed (8 x 16,002 and 32,344) and 48 SRAMs; 127,664 logic cells over both levels after synthesis (`all_levels_cells`) | R5, T5 |
+| Partition utilization | 50% | 42.6% | R5 |
+| SLVT share, each level | at most 25% | 0.3% partition, 2.2% top | R5, T5 |
+| Coverage | 90% of lines and branches | top 99.7% and 99.7%, partition 100% and 100% | T5, R5 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; partition 28 of 30, 20 of 20 | T5, R5 |
+| Static IR drop | 0.5% partition, 1.5% top | partition 0.40%, top 1.37% | R5, T5 |
+| Clock slew at TT | at most 60 ps | partition 57.9 ps, top 35.3 ps | R5, T5 |
+| Port registers off their mean clock arrival | at most 30 ps (own), 55.6 ps (sign-off) | partition 23.2 ps, top 29.5 ps | R5, T5 |
+| Hold buffers | none planned | partition 1,100, top 1,276 | R5, T5 |
+| Routing, DRC and LVS | clean | partition and top: no router marker, DRC 0, LVS pass; partition with the hit cap: 62 corner-spacing markers, 33 DRC errors | R5, T5, E2 |
+| Scan shift, every chain | no wrong bit | 4 partition chains and 40 top chains shift (R3 and T5); R5's and E2's 4 chains shift | S2, S3, E2 |
+| Power on the workload | none set | partition 35.4 mW, top 293.8 mW | R5, T5 |
 
 The unit's size is set out in the specification (Floorplan, Size): the
 partition is 63% of its planned size after synthesis with the walker count
@@ -57,32 +63,37 @@ Closed: the specification and interface description, the Murphi models of
 the slot protocol and the table pipeline (`make model`), the RTL at full
 size, the testbench with its reference model (twelve runs, all pass),
 coverage and mutants at both levels, the constraints of both modes at both
-levels, both levels through sign-off, the four-state reset simulation, the
-proof of the registered port enable (`make proofs`), the scan shift
-simulation of both levels, the top's clock arrivals and the hand-off views
-(`make views`).
+levels, the partition's sign-off under the revised budgets, the four-state
+reset simulation, the proof of the registered port enable (`make proofs`),
+the scan shift simulation of both levels, the hit cap's specification,
+review, patches and bench, and its engineering change through timing.
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` where a check measures it:
 
-* Flat timing's split of the boundary paths. The top's scan pins carry a
-  budget of their own (333 ps in `func`, the tester's 3 ns in `shift`), so
-  the scan passthroughs to the partitions take more than the partition's
-  share, up to 820 ps against 650 ps. `cfg_rst_n` to `u_layer0` takes
-  692.7 ps through the spine's configuration reset tree, and the spine
-  captures partition outputs up to 92 ps later than the partition's output
-  hold budget allows, which the partition's own hold margin covers. The
-  fix is a revision of the scan and hold budgets at both levels and a
-  rebuild, which was not started. This is the first attempt at the class.
-* The partition's utilization is 42.3% against 50%, because the RTL is
+* The top on R5's views (run T6). It is placed and its clock tree is
+  built, and at global route it misses setup by 0.8 ps at SS in the flow's
+  view, where routing has so far gained 20 to 45 ps. It is being routed and
+  has no sign-off run yet.
+  Until it has, the top's sign-off and flat timing of the unit rest on runs
+  T5 and X3, whose partition budgets were revised since.
+* Flat timing's split of the boundary paths, measured on R3 and T5 (run
+  X3). The budgets of both levels were revised for it, and the partition
+  passes under them (R5); the split is judged again once T6 is routed.
+* The hit cap's routing. The change is routed around the untouched nets
+  held as special wires, and the router keeps no corner spacing against
+  them, so sign-off finds 62 markers (run E2).
+* The top with the changed partition (`signoff/hru_eco.toml`), its flat
+  timing (`make flat-timing-eco`) and the hand-off of the changed build.
+  None of them has run on the current builds.
+* The partition's utilization is 42.6% against 50%, because the RTL is
   smaller than the plan's estimate and the 84 um table macro sets the
   outline.
-* The late change: the engineering change on the partition, the ECO
-  build's sign-off at both levels, its hand-off views and release 1.0.
+* Release 1.0: one `make signoff` from a clean checkout, ECO included.
 
 Two mutants that no port of the unit can observe are listed in the test
-plan at each level. The `make signoff` run from a clean checkout was not
-made: runs R3 and T5 were built stage by stage with `make` in one build
-folder.
+plan at each level. No `make signoff` run from a clean checkout has
+passed yet: R5 was built with `make hru-layout` in an empty build folder,
+and the earlier runs stage by stage with `make`.
 
 ## RTL freeze
 
