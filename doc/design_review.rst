@@ -363,11 +363,15 @@ that covers it. Bench runs are named by their plusargs (see Test plan).
        place, and link and request registers sat up to 300 um from their
        partition, so the spine took up to 697 ps of its 650 ps share.
      - Every partition gets its own copy of each register that feeds it,
-       held beside its pins at placement. Every path but the scan
-       passthroughs and one reset now stays under 500 ps. The scan
-       passthroughs and the spine's capture of partition outputs need a
-       budget revision of both levels, which is open.
-     - Flat timing runs X2 and X3 (open, see ``signoff/pending``)
+       held beside its pins at placement, also of a register that drives
+       spine logic as well. The top's scan pins on ``clk`` take 100 ps,
+       so the passthroughs fit the partition's 650 ps, and the partition
+       takes 4 ns in ``shift``. Partition outputs hold for 110 ps after
+       the mean clock arrival and inputs may change 30 ps before it
+       (Timing budgets in the specification).
+     - Partition sign-off under the revised budgets (run R5). Flat timing
+       of the unit on R5 and the top rebuilt on its views (run T6) is
+       still to run (see ``signoff/pending``)
    * - 34
      - Flat timing judges against another reference than sign-off
      - medium

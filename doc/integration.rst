@@ -9,8 +9,11 @@ Views
 -----
 
 ``make views`` builds the hand-off views of the assembled unit and of the
-partition from the committed sources, under ``build/handoff``. None of
-them is committed.
+partition from the committed sources, under ``build/handoff`` for the
+frozen build and under ``build/handoff/eco`` for the build with the hit cap.
+None of them is committed. The two builds share the partition's abstract
+and the top's layout, so they differ only in the partition's GDS, netlist,
+parasitics and timing models, and in the unit's timing models.
 
 =========================  ===================================================
 View                       Contents
@@ -27,6 +30,8 @@ SDC                        constraints of each mode (``func``, ``shift``),
                            numbers on the routed layout
 Pin order                  north and south edges of the unit, west edge of
                            the partition master
+Budgets                    ``budgets.csv``, the partition's port budgets of
+                           each mode from its resolved constraints
 =========================  ===================================================
 
 Conditions on the neighbours
