@@ -104,3 +104,38 @@ buffer and seven hold buffers, and the check searched only eight cells
 deep. With a search of 32 cells it passes (four chains of 733 and 734
 flops), and the scan shift simulation of R5 (run S3) shifts every chain
 with no wrong bit.
+
+Run T6: the top on R5's views
+-----------------------------
+
+Run T6 builds the top from synthesis on R5's views (``make hru-layout``),
+with the top's scan budget at 100 ps and the 81 register copies. Its clock
+tree stage first stopped in the repair after the restitch::
+
+    restitch: clk chains from 32: 1057 1058 1057 1058 1057 1058 1058, 2 scan buffers removed
+    [ERROR ORD-2018] Pin is not ITerm or BTerm or modITerm.
+    Error: cts.tcl, 163 ORD-2018
+
+The restitch destroyed two buffers that had served the old chains alone,
+and the timer kept a stale pin of one of them. Commit f92e266 only
+disconnects such buffers during the restitch and destroys them after the
+stage's last timing step, and the stage then completes::
+
+    Corner slow: setup WNS 9.9 TNS 0.0, hold WNS 29.8 TNS 0.0 ps
+    Corner fast: setup WNS 199.1 TNS 0.0, hold WNS 15.0 TNS 0.0 ps
+    cts: 2 dead scan buffers destroyed
+
+At global route, after the tree was balanced again and repaired, the flow's
+view reads::
+
+    Corner slow: setup WNS -0.8 TNS -0.8, hold WNS 35.6 TNS 0.0 ps
+    Corner fast: setup WNS 175.9 TNS 0.0, hold WNS 15.1 TNS 0.0 ps
+
+The one miss is ``trk_ready`` to ``u_merge/g_lane[0].u_lane/resp_ready``,
+a port path on the 555 ps input budget. Global routing has no overflow, and
+every interface's port registers lie within 18.3 ps of their mean. Routing
+has so far gained 20 to 45 ps of setup, so detailed routing was started.
+Its first run was stopped by the kernel's out-of-memory killer in its
+second pass, with 25.8 GB in use beside other jobs, and the second was
+still routing when the build was left. T6 has no routed result and no
+sign-off run yet, so flat timing of the revised budgets (X4) has not run.

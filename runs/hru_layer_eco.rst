@@ -41,10 +41,24 @@ corner-spacing markers, each between a routed net and a held one::
     FAIL  drc      M2.S.6: 9, M3.S.6: 24 (36 of 162 windows)
     SIGNOFF FAIL hru_layer_eco (not signed off): 26 passed; failed: routing, drc, record
 
-The router keeps no corner spacing against special wires, so the held
-nets next to each marker must be released and routed again inside the
-stage. That fix was not finished, and the three failing checks stand in
-``signoff/pending``.
+Two causes were found. The held special wires carry the nets' paths but
+none of the router's patch rectangles (24,180 of them), and 9 of the 62
+markers touch a missing patch. The other 53 are corner spacing between new
+wires and held ones, which the router does not check against special wires.
+The stage's own marker test reads the router's count, so it passed a layout
+that sign-off fails, which is a weakness of the stage as committed.
+
+A repair loop was tried outside the committed stage. ``drt::check_drc`` on
+the joined database, with its guides cleared and on GCell grids of 13.1, 17
+and 21.3 um, reproduced sign-off's 62 markers exactly (about 65 s and 7 GB a
+grid at 4 threads). Releasing both nets at each marker and routing again
+left 52 markers. With patches added to the held wires and one net released
+at each marker, the router stopped at 5 violations at one place
+(``u_dispatch/_159_`` against a held net on M2) from its fifth iteration
+on. A plain ``detailed_route`` of the joined database had finished 10% of
+its first iteration after 7.5 minutes at 4 threads, above 7 GB and
+rising. None of these reached a clean layout, and the three failing checks
+stand in ``signoff/pending``.
 
 Results
 -------

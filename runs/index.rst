@@ -52,7 +52,11 @@ R5     partition, routed, GDS,     +68.6       0         +11.0   0          0 ro
        input hold repaired                                                  markers,
        against a tighter budget;                                            DRC 0
        sign-off PASS
-E2     partition hit cap, ECO on  +40.3       0         +11.8   0          62        42.8%  2,346
+T6     top from synthesis on R5's  -0.8 flow   -0.8      +15.1   0          not run   n/a    not measured
+       views, revised budgets;
+       global route; detailed
+       route not finished
+E2     partition hit cap, ECO on   +40.3       0         +11.8   0          62        42.8%  2,346
        R5's routed database;                                                corner-
        sign-off FAIL (routing,                                              spacing
        DRC)                                                                 markers,
