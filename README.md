@@ -13,8 +13,8 @@ keep-out on the spine.
 The partition is signed off under the revised boundary budgets:
 `signoff run signoff/hru_layer.toml` ends in SIGNOFF PASS on run R5, which
 was built again from synthesis in an empty build folder with the same
-figures. The top on R5's views (run T6) is being rebuilt and has no
-sign-off run yet. The last top signed off, run T5, was built on the
+figures. The top on R5's views (run T6) reached global route, and its
+detailed route did not finish. The last top signed off, run T5, was built on the
 partition of run R3, under the budgets that flat timing (run X3) showed to
 be split wrongly between the levels. The late change (the per-superstrip hit
 cap) is an engineering change on R5's routed database (run E2) that meets
@@ -72,8 +72,8 @@ Open, each with its figure in `signoff/pending` where a check measures it:
 
 * The top on R5's views (run T6). It is placed and its clock tree is
   built, and at global route it misses setup by 0.8 ps at SS in the flow's
-  view, where routing has so far gained 20 to 45 ps. It is being routed and
-  has no sign-off run yet.
+  view, where routing has so far gained 20 to 45 ps. Its detailed route did
+  not finish, so it has no sign-off run yet.
   Until it has, the top's sign-off and flat timing of the unit rest on runs
   T5 and X3, whose partition budgets were revised since.
 * Flat timing's split of the boundary paths, measured on R3 and T5 (run
@@ -140,15 +140,20 @@ You need these tools on the machine:
 | `make flat-timing` | flat timing of the assembled unit in OpenSTA |
 | `make scan-shift-hru_layer`, `make scan-shift-hru` | the scan shift simulation of each level |
 | `make hru-clocks` | the top's clock arrivals against the port-register limit |
-| `make views` | the hand-off views of both levels under `build/handoff` |
+| `make hru_layer_eco-gds`, `make hru_layer_eco-views` | the hit cap's change on the routed partition, its GDS and views |
+| `make hru_eco-layout` | the top around the changed partition |
+| `make hru_layer_eco-signoff`, `make hru_eco-signoff` | the sign-off command on the changed partition and on the top around it |
+| `make flat-timing-eco`, `make scan-shift-hru_layer_eco`, `make scan-shift-hru_eco` | flat timing and scan shift of the build with the change |
+| `make views` | the hand-off views of both levels, for the frozen build and the build with the change, under `build/handoff` |
 | `make signoff` | all of the above from a clean checkout, with a count of the steps that pass |
 | `make ci` | what CI runs (`.ci/run`) |
 | `make pictures` | the layout pictures under `runs/images` |
 
 The top's detailed routing runs at 12 threads and every other stage at 4
-or 8, and each stage repeats exactly only at its own thread count. A full
-`make signoff` takes about three hours on 15 cores and needs about 26 GB
-of memory during the top's detailed routing.
+or 8, and each stage repeats exactly only at its own thread count. The
+frozen build alone took about three hours on 15 cores, and the top's
+detailed routing needs about 26 GB of memory, so run nothing large beside
+it. A full `make signoff` with the change has not been timed.
 
 Results go to `build/`, which is not kept. The documents are in `doc/`: the
 specification, the interface description, the integration notes, the
