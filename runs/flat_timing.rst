@@ -320,5 +320,7 @@ Each unit session fails, on these counts:
   describes.
 
 These need a revision of the scan and output hold budgets at both levels,
-and each level rebuilt under them, which this session did not start. They
-stand in ``signoff/pending`` under ``hru_flat_timing``.
+and each level rebuilt under them. The revision and the partition's
+rebuild are runs R4 and R5 (see Boundary budgets, second attempt), and the
+top's rebuild is run T6, which has not been routed. They stand in
+``signoff/pending`` under ``hru_flat_timing``.
