@@ -110,6 +110,8 @@ X3     ``make flat-timing`` on R3 and T5            whole unit met in both modes
                                                     FF); spine side over its share
                                                     on scan passthroughs, one reset
                                                     and the output hold side
+C5     ``.ci/run`` on a clean clone of commit       5 passed, 0 failed in 36 minutes,
+       ff0b5b1, with an empty ``HOME``              beside a 12-thread route
 S3     ``make scan-shift-hru_layer`` on R5          4 chains of 733 and 734 flops
                                                     shift with no wrong bit
 E1     ECO bench: ``signoff run`` of the bench,     12 runs pass on the ECO build,
