@@ -82,8 +82,11 @@ pclk     all     86.0        49.7
 =======  ======  ==========  ==========
 
 In that layout the port registers of the hit links, the road input and
-the fitter lie up to 57.5 ps (SS) from the ``clk`` mean, against the 30 ps
-that the budgets assume, so their figures still change.
+the fitter lay up to 57.5 ps (SS) from the ``clk`` mean. In run T5 every
+interface's port registers lie within 30 ps of it (29.5 ps at worst, SS),
+with the spine's mean at 550.7 ps at SS. The delays in the table are
+measured again on the top built on run R5's partition, which has not been
+routed yet.
 
 The project budgets the other top ports itself, from the same mean arrival:
 
