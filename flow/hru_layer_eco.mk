@@ -92,10 +92,11 @@ $(HRU_LAYER_ECO_BUILD)/5_2_routed.def: $(HRU_LAYER_ECO_BUILD)/5_2_held.def $(HRU
 	rm -f $@
 	$(call HRU_LAYER_ECO_RUN,$(HRU_LAYER_FLOW)/eco_route.tcl,5_2_route) || { rm -f $@; exit 1; }
 
-# Join the routes of the change to the held nets
+# Join the routes of the change to the held nets, and check them as sign-off does
 $(HRU_LAYER_ECO_BUILD)/5_2_route.odb: $(HRU_LAYER_ECO_BUILD)/5_2_routed.def $(HRU_LAYER_ECO_BUILD)/5_1_eco.odb \
-    $(HRU_LAYER_FLOW)/eco_join.tcl flow/common/session.tcl
+    $(HRU_LAYER_FLOW)/eco_join.tcl $(HRU_LAYER_FLOW)/eco_markers.tcl flow/common/session.tcl
 	$(call HRU_LAYER_ECO_RUN,$(HRU_LAYER_FLOW)/eco_join.tcl,5_2_join) || { rm -f $@; exit 1; }
+	$(call HRU_LAYER_ECO_RUN,$(HRU_LAYER_FLOW)/eco_markers.tcl,5_2_markers) || { rm -f $@; exit 1; }
 
 # Final database, DEF, netlist and parasitics
 $(HRU_LAYER_ECO_FINAL_FILES) &: $(HRU_LAYER_ECO_BUILD)/5_2_route.odb $(HRU_LAYER_FLOW)/finish.tcl $(HRU_LAYER_ECO_COMMON)

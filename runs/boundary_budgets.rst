@@ -136,6 +136,8 @@ a port path on the 555 ps input budget. Global routing has no overflow, and
 every interface's port registers lie within 18.3 ps of their mean. Routing
 has so far gained 20 to 45 ps of setup, so detailed routing was started.
 Its first run was stopped by the kernel's out-of-memory killer in its
-second pass, with 25.8 GB in use beside other jobs, and the second was
-still routing when the build was left. T6 has no routed result and no
+second pass, with 25.8 GB in use beside other jobs. The second was
+stopped by hand after two passes (12,714 violations after the first, 2,058
+after the second), because it could not finish with the stages after it
+before the build was left. T6 has no routed result and no
 sign-off run yet, so flat timing of the revised budgets (X4) has not run.

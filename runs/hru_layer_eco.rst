@@ -45,8 +45,24 @@ Two causes were found. The held special wires carry the nets' paths but
 none of the router's patch rectangles (24,180 of them), and 9 of the 62
 markers touch a missing patch. The other 53 are corner spacing between new
 wires and held ones, which the router does not check against special wires.
-The stage's own marker test reads the router's count, so it passed a layout
-that sign-off fails, which is a weakness of the stage as committed.
+The stage's marker test read the router's count, so it passed a layout
+that sign-off fails.
+
+The stage now checks the joined layout as sign-off does
+(``flow/hru_layer/eco_markers.tcl``). ``drt::check_drc`` runs with the
+guides cleared on GCell grids of 13.1, 17 and 21.3 um, and a marker counts
+where all three grids report it. The stage stops while any marker remains.
+Run on E2's joined layout, the check fails with sign-off's count::
+
+    eco: marker Corner Spacing on M3 at (98.6940, 56.6380) - (98.7120, 56.6410): net:clknet_leaf_47_clk_regs {net:g_walker[1].u_walker/net1204}
+    Error: eco_markers.tcl, 49 eco: 62 routing markers remain
+
+On R5's routed partition it passes::
+
+    eco: no routing marker on any of the three grids
+
+Each run took about 5 minutes at 4 threads. With the check in place, the
+committed stage stops at routing until the markers are repaired.
 
 A repair loop was tried outside the committed stage. ``drt::check_drc`` on
 the joined database, with its guides cleared and on GCell grids of 13.1, 17
