@@ -81,7 +81,8 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   passes under them (R5); the split is judged again once T6 is routed.
 * The hit cap's routing. The change is routed around the untouched nets
   held as special wires, and the router keeps no corner spacing against
-  them, so sign-off finds 62 markers (run E2).
+  them, so sign-off finds 62 markers (run E2). The stage now counts them
+  as sign-off does and stops until they are repaired.
 * The top with the changed partition (`signoff/hru_eco.toml`), its flat
   timing (`make flat-timing-eco`) and the hand-off of the changed build.
   None of them has run on the current builds.
