@@ -4,6 +4,7 @@ HRU_LAYER_ECO_BUILD := build/hru_layer_eco
 HRU_LAYER_ECO_VIEWS := $(HRU_LAYER_ECO_BUILD)/views
 HRU_LAYER_ECO_SOURCE := build/eco/src
 HRU_LAYER_ECO_THREADS := 4
+HRU_LAYER_ECO_ROUTE_THREADS := 8
 
 # The patched sources exist only once eco-source has run, so the list is read when a recipe needs it.
 HRU_LAYER_ECO_RTL = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' \
@@ -78,24 +79,20 @@ $(HRU_LAYER_ECO_BUILD)/5_0_patch.tcl: $(HRU_LAYER_ECO_BUILD)/1_synth.v $(HRU_LAY
 	mv $@.new $@
 
 # Patch, place and repair the change on the frozen layout, and route it globally
-$(HRU_LAYER_ECO_BUILD)/5_1_eco.odb $(HRU_LAYER_ECO_BUILD)/5_2_held.def \
-    $(HRU_LAYER_ECO_SCAN_LOGS) &: $(HRU_LAYER_ECO_BUILD)/5_0_frozen.odb $(HRU_LAYER_ECO_BUILD)/5_0_patch.tcl \
-    $(HRU_LAYER_FLOW)/eco.tcl flow/common/scan.tcl $(HRU_LAYER_ECO_COMMON)
-	rm -rf $(HRU_LAYER_ECO_BUILD)/5_1_eco.odb $(HRU_LAYER_ECO_BUILD)/5_2_*.def $(HRU_LAYER_ECO_BUILD)/scan_logs
+$(HRU_LAYER_ECO_BUILD)/5_1_eco.odb $(HRU_LAYER_ECO_SCAN_LOGS) &: $(HRU_LAYER_ECO_BUILD)/5_0_frozen.odb \
+    $(HRU_LAYER_ECO_BUILD)/5_0_patch.tcl $(HRU_LAYER_FLOW)/eco.tcl flow/common/scan.tcl $(HRU_LAYER_ECO_COMMON)
+	rm -rf $(HRU_LAYER_ECO_BUILD)/5_1_eco.odb $(HRU_LAYER_ECO_BUILD)/scan_logs
 	ECO_PATCH=$(CURDIR)/$(HRU_LAYER_ECO_BUILD)/5_0_patch.tcl $(call HRU_LAYER_ECO_RUN,$(HRU_LAYER_FLOW)/eco.tcl,5_1_eco) \
-	  || { rm -rf $(HRU_LAYER_ECO_BUILD)/5_1_eco.odb $(HRU_LAYER_ECO_BUILD)/5_2_*.def $(HRU_LAYER_ECO_BUILD)/scan_logs; \
-	       exit 1; }
+	  || { rm -rf $(HRU_LAYER_ECO_BUILD)/5_1_eco.odb $(HRU_LAYER_ECO_BUILD)/scan_logs; exit 1; }
 
-# Route the change in detail around the held nets
-$(HRU_LAYER_ECO_BUILD)/5_2_routed.def: $(HRU_LAYER_ECO_BUILD)/5_2_held.def $(HRU_LAYER_FLOW)/eco_route.tcl \
-    $(HRU_LAYER_FLOW)/settings.tcl flow/common/session.tcl
-	rm -f $@
-	$(call HRU_LAYER_ECO_RUN,$(HRU_LAYER_FLOW)/eco_route.tcl,5_2_route) || { rm -f $@; exit 1; }
-
-# Join the routes of the change to the held nets, and check them as sign-off does
-$(HRU_LAYER_ECO_BUILD)/5_2_route.odb: $(HRU_LAYER_ECO_BUILD)/5_2_routed.def $(HRU_LAYER_ECO_BUILD)/5_1_eco.odb \
-    $(HRU_LAYER_FLOW)/eco_join.tcl $(HRU_LAYER_FLOW)/eco_markers.tcl flow/common/session.tcl
-	$(call HRU_LAYER_ECO_RUN,$(HRU_LAYER_FLOW)/eco_join.tcl,5_2_join) || { rm -f $@; exit 1; }
+# Route the partition in detail from the change's global routes and the untouched nets' wires, and check the
+# routes as sign-off does
+# The router has more threads than the other stages, as in the frozen partition's routing.
+$(HRU_LAYER_ECO_BUILD)/5_2_route.odb: $(HRU_LAYER_ECO_BUILD)/5_1_eco.odb $(HRU_LAYER_FLOW)/eco_route.tcl \
+    $(HRU_LAYER_FLOW)/eco_markers.tcl $(HRU_LAYER_ECO_COMMON)
+	rm -f $@ $(HRU_LAYER_ECO_BUILD)/5_2_route_failed.odb
+	$(call HRU_LAYER_ECO_RUN,$(HRU_LAYER_FLOW)/eco_route.tcl,5_2_route) NUM_CORES=$(HRU_LAYER_ECO_ROUTE_THREADS) \
+	  || { rm -f $@; exit 1; }
 	$(call HRU_LAYER_ECO_RUN,$(HRU_LAYER_FLOW)/eco_markers.tcl,5_2_markers) || { rm -f $@; exit 1; }
 
 # Final database, DEF, netlist and parasitics

@@ -76,27 +76,82 @@ its first iteration after 7.5 minutes at 4 threads, above 7 GB and
 rising. None of these reached a clean layout, and the three failing checks
 stand in ``signoff/pending``.
 
+Routing, second attempt (run E3)
+--------------------------------
+
+Run E3 takes E2's placed and globally routed change (``5_1_eco.odb``,
+byte-identical when built again in the main build folder) and routes every
+signal net again in detail from its guides. The untouched nets keep the
+frozen global route, and the change's nets have the incremental one. The
+held special wires, the DEF round trip and the join are gone from the stage
+(``flow/hru_layer/eco_route.tcl`` and the rule of ``5_2_route.odb`` in
+``flow/hru_layer_eco.mk``). The stage routes at 8 threads, as the frozen
+partition does.
+
+A third way was tried first, outside the stage, on the same database:
+the router started from the untouched nets' wires at 3 threads. It found
+1,059 violations after its first pass (39 minutes), 607 after the second
+and still 597 at 90% of the third, most of them M1 and M2 spacing to the
+rails. It was stopped. Routed from the guides, the partition followed the
+frozen route's course (R5: 4,958, 536, 294, 12, 10, 10, 0)::
+
+    eco: removed the wires of 15995 nets, whose guides stay
+    [INFO DRT-0199]   Number of violations = 5135.
+    [INFO DRT-0199]   Number of violations = 556.
+    [INFO DRT-0199]   Number of violations = 318.
+    [INFO DRT-0199]   Number of violations = 11.
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 07:18:11, elapsed time = 01:00:44, memory = 8906.77 (MB), peak = 11094.99 (MB)
+    eco: routed the change without violations
+    eco: no routing marker on any of the three grids
+
+The hour at 8 threads was shared with the top's sign-off run.
+
+Sign-off (``signoff run signoff/hru_layer_eco.toml --record``) passes.
+Its first run failed only on the three rows that ``signoff/pending`` still
+held for E2 (routing, drc and record), under which nothing failed any
+more. With the rows removed, the second run passes and wrote the
+change's figures to ``runs/signoff.csv``::
+
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  frozen       6 of 6 items passed
+    PASS  goals        3 of 3 items passed
+    figures: ... cell_area_um2=2346.3 ... power_mw=35.328 ... setup_slack_ns=0.040498 hold_slack_ns=0.011602 ... eco_cells=274
+    SIGNOFF PASS hru_layer_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Mutants caught 29 of 30 and 19 of 20 in control, as on the frozen
+partition; the clock slew at TT is 58.7 ps and the port skew 23.3 ps.
+
 Results
 -------
 
-=============================  ===========  ===========
-Partition                      R5 (frozen)  E2 (change)
-=============================  ===========  ===========
-Setup, SS                      +68.6 ps     +40.3 ps
-Hold, FF                       +11.0 ps     +11.8 ps
-Placed cells                   16,002       16,211
-Cell area                      2,324 um2    2,346 um2
-Utilization                    42.6%        42.8%
-Router markers (sign-off)      0            62
-Power on the workload          35.45 mW     35.33 mW
-=============================  ===========  ===========
+=============================  ===========  ===========  ===========
+Partition                      R5 (frozen)  E2 (change)  E3 (change)
+=============================  ===========  ===========  ===========
+Setup, SS                      +68.6 ps     +40.3 ps     +40.5 ps
+Hold, FF                       +11.0 ps     +11.8 ps     +11.6 ps
+Placed cells                   16,002       16,211       16,211
+Cell area                      2,324 um2    2,346 um2    2,346 um2
+Utilization                    42.6%        42.8%        42.8%
+Router markers (sign-off)      0            62           0
+Power on the workload          35.45 mW     35.33 mW     35.33 mW
+=============================  ===========  ===========  ===========
+
+E2's and E3's figures come from sign-off. The placement is the same in
+both, so only the routes differ.
 
 The worst setup path (``cfg_rst_n`` to ``cfg_read_data[10]``, +21.9 ps in
-the stage's extraction) is an old path, slowed by hold buffers that the
+E2's and +21.4 ps in E3's final flow report, where sign-off reads +40.5 ps
+on E3) is an old path, slowed by hold buffers that the
 change added on that input. The abstract is byte-identical to R5's, which
-the views rule checks. Equivalence against the patched RTL's synthesis,
-the frozen placement and pins, bench, coverage, mutants, clocks, IR drop
-and LVS pass in sign-off. The build folder lay outside the checkout's
-parent, so sign-off's lock comparison had nothing to compare (N/A). ``make scan-shift-hru_layer_eco`` shifts all four
-chains (2,948 scan flops) with no wrong bit. The top with the changed
+the views rule checks. Equivalence against the patched RTL's synthesis, the
+frozen placement and pins, bench, coverage, mutants, clocks, IR drop and
+LVS pass in sign-off of E2 and E3. E2's build folder lay outside the
+checkout's parent, so sign-off's lock comparison had nothing to compare
+(N/A); E3's was built in the main build folder, and the lock check passes.
+``make scan-shift-hru_layer_eco`` shifts all four chains (2,948 scan flops)
+with no wrong bit on E2 and on E3 (run S4). The top with the changed
 partition (``signoff/hru_eco.toml``) was not run on this build.

@@ -34,3 +34,21 @@ hru_layer,setup_slack_ns,0.068552
 hru_layer,synth_cells,13830
 hru_layer,timed_endpoints,12898
 hru_layer,wire_length_um,103350
+hru_layer_eco,bench_cycles,4249
+hru_layer_eco,bench_hits_per_cycle,6.307
+hru_layer_eco,bench_road_latency_cycles,10
+hru_layer_eco,bench_steady_end_ns,4128.4
+hru_layer_eco,bench_steady_start_ns,2513
+hru_layer_eco,cell_area_um2,2346.34
+hru_layer_eco,core_area_um2,15495
+hru_layer_eco,die_area_um2,15495
+hru_layer_eco,eco_cells,274
+hru_layer_eco,excepted_endpoints,0
+hru_layer_eco,exceptions,2
+hru_layer_eco,hold_slack_ns,0.011602
+hru_layer_eco,period_ns,1.111
+hru_layer_eco,power_mw,35.328
+hru_layer_eco,setup_slack_ns,0.040498
+hru_layer_eco,synth_cells,14020
+hru_layer_eco,timed_endpoints,12958
+hru_layer_eco,wire_length_um,106666

@@ -8,9 +8,10 @@ read_db $results/5_2_route.odb
 set block [ord::get_db_block]
 
 # Check the routes as sign-off does
-# The router keeps no corner spacing against the held special wires, so its own count can be 0 where sign-off
-# finds markers. check_drc reports vary with the GCell grid, and sign-off counts a marker only where grids of
-# three tile sizes all report it. The check drops every guide and changes the grid, so the database is not saved.
+# The router's own count was 0 on a layout where sign-off found 62 markers (run E2, routed around untouched
+# nets held as special wires), so the stage does not rely on it. check_drc reports vary with the GCell grid,
+# and sign-off counts a marker only where grids of three tile sizes all report it. The check drops every guide
+# and changes the grid, so the database is not saved.
 $block setMaxRoutingLayer [[ord::get_db_tech] getRoutingLayerCount]
 foreach net [$block getNets] {
   $net clearGuides

@@ -5,19 +5,33 @@ source $flow_dir/../common/session.tcl
 source $flow_dir/settings.tcl
 
 set results $::env(RESULTS_DIR)
-read_physical
-read_def $results/5_2_held.def
+read_libraries
+read_db $results/5_1_eco.odb
 set block [ord::get_db_block]
 
-# Route the change globally, around the special wires of the held nets
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-file mkdir $::env(REPORTS_DIR)
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_2_eco_congestion.rpt -verbose
+# Fill the rows again
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
 
-# Detailed routing
-# The router can stop on pins that it finds without access (DRT-1231), also of held nets next to new cells.
-# Those nets lose their special wires and are routed again with the change.
+# Detailed routing of the partition
+# Every signal net is routed again in detail from its guides: the untouched nets from the frozen global route,
+# and the change's nets from the incremental one. Two lighter ways were tried on this change. Holding the
+# untouched nets as special wires left corner spacing against them unchecked, and sign-off found 62 markers
+# (run E2). Started from the untouched nets' wires, the router had 1,059 markers after its first pass, 607
+# after the second and still 597 at 90% of the third, most of them M1 and M2 spacing to the rails, where the
+# frozen route from its guides had 4,958, 536 and 294, and none after the seventh.
+# The router can stop on pins that it finds without access (DRT-1231). Those nets are routed again.
+set rerouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: removed the wires of $rerouted nets, whose guides stay"
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+file mkdir $::env(REPORTS_DIR)
 set drc_report $::env(REPORTS_DIR)/5_2_route_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
   set attempt_log $::env(LOG_DIR)/5_2_route_attempt_$attempt.log
@@ -47,16 +61,11 @@ for {set attempt 1} {1} {incr attempt} {
     error "eco: detailed routing stopped on DRT-1231 without a net that can be named"
   }
   foreach net [lsort -unique $stuck] {
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    $net clearSpecial
     puts "eco: rerouting [$net getName] after DRT-1231"
   }
-  global_route -congestion_report_file $::env(REPORTS_DIR)/5_2_eco_congestion.rpt
 }
 if {![design_is_routed]} {
   error "Nets are left unrouted"
@@ -71,8 +80,8 @@ set report [open $drc_report]
 set violations [regexp -all -line {^\s*violation type} [read $report]]
 close $report
 if {$violations} {
-  write_def $results/5_2_route_failed.def
+  write_db $results/5_2_route_failed.odb
   error "Detailed routing left $violations violations"
 }
-write_def $results/5_2_routed.def
+save_stage 5_2_route $::env(SDC_FILE)
 puts "eco: routed the change without violations"
