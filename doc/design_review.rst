@@ -305,7 +305,7 @@ that covers it. Bench runs are named by their plusargs (see Test plan).
        the ECO's sign-off without an exception. Storing 512 - N would only
        move the negation to the read path. ``cfg_valid`` is high for one
        cycle per access.
-     - ECO sign-off of ``hru_layer``, setup at SS (not run yet)
+     - ECO sign-off of ``hru_layer``, setup at SS (run E3, +40.5 ps)
    * - 28
      - Scan chains stitched by location cross clock branches
      - high
@@ -370,8 +370,11 @@ that covers it. Bench runs are named by their plusargs (see Test plan).
        the mean clock arrival and inputs may change 30 ps before it
        (Timing budgets in the specification).
      - Partition sign-off under the revised budgets (run R5). Flat timing
-       of the unit on R5 and the top rebuilt on its views (run T6) is
-       still to run (see ``signoff/pending``)
+       of the unit on R5 and the top rebuilt on its views (run X4): every
+       spine side within its share (541.0 ps at most on inputs), but the
+       partition side of ``scan_in[2]`` and ``scan_in[3]`` takes up to
+       9.9 ps more hold than its budget at FF (open, see
+       ``signoff/pending``)
    * - 34
      - Flat timing judges against another reference than sign-off
      - medium
@@ -401,3 +404,26 @@ that covers it. Bench runs are named by their plusargs (see Test plan).
      - The README and the specification give the unit's placed cells and
        the corrected planned size of each level.
      - Sign-off size figures of runs R3 and T5
+   * - 37
+     - The change's routing passes the router but not sign-off
+     - high
+     - Run E2 routed only the change, around the untouched nets held as
+       special wires. The router kept no corner spacing against them and
+       the held wires lacked the router's patches, so its count was 0
+       where sign-off found 62 markers.
+     - The stage routes every signal net again in detail from its guides
+       (the frozen global route and the change's incremental one), and its
+       own marker check, on the three GCell grids that sign-off uses,
+       stops it while any marker remains.
+     - Run E3 (no router marker, marker check 0, SIGNOFF PASS)
+   * - 38
+     - The fitter's ready input misses setup on the routed top
+     - high
+     - In run T6, ``trk_ready`` reaches the lanes' port registers through
+       one AOI21 and a buffer chain across the spine, and misses by
+       35.2 ps at SS in ``func``. Repair at global route stopped at
+       -0.4 ps, and routing lost 35 ps more.
+     - Open. The top must be rebuilt from placement with that logic nearer
+       the port, or the lanes' capturing registers clocked later within
+       the interface's 30 ps.
+     - Sign-off of run T6 (see ``signoff/pending``)

@@ -70,23 +70,23 @@ Ports               Clock   Budget     Meaning
 ==================  ======  =========  ======================================
 
 The unit's insertion delay, from its clock pin to the mean of its
-registers, was measured on the extracted layout of run T4. Every
-interface's budget counts from this mean, so the chip's tree can treat it
-as one sink of this delay on each clock.
+registers, was measured on the extracted layout of run T6 (``make
+hru-clocks``), the top built on run R5's partition. Every interface's
+budget counts from this mean, so the chip's tree can treat it as one sink
+of this delay on each clock.
 
 =======  ======  ==========  ==========
 Clock    Ports   SS (ps)     FF (ps)
 =======  ======  ==========  ==========
-clk      all     550.1       333.3
-pclk     all     86.0        49.7
+clk      all     558.2       341.6
+pclk     all     89.5        53.6
 =======  ======  ==========  ==========
 
-In that layout the port registers of the hit links, the road input and
-the fitter lay up to 57.5 ps (SS) from the ``clk`` mean. In run T5 every
-interface's port registers lie within 30 ps of it (29.5 ps at worst, SS),
-with the spine's mean at 550.7 ps at SS. The delays in the table are
-measured again on the top built on run R5's partition, which has not been
-routed yet.
+In run T6 every interface's port registers lie within 30 ps of the mean
+(29.4 ps at worst, the hit links at SS), and the spine's registers span
+535.1 to 591.7 ps at SS. Run T6 is routed but not signed off: it misses
+setup by 35.2 ps at SS on ``trk_ready`` (see the README). Run T4, the last
+layout measured before it, gave 550.1 and 333.3 ps on ``clk``.
 
 The project budgets the other top ports itself, from the same mean arrival:
 

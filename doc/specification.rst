@@ -474,9 +474,9 @@ and their corrected planned sizes are these:
 =========  ==================  ==================  ======================
 Level      Planned             After synthesis     Placed and routed
 =========  ==================  ==================  ======================
-Partition  22,000              13,830              15,370 (run R3)
-Spine      16,000              27,197              32,344 (run T5)
-Unit       192,000             137,837             155,304 and 48 SRAMs
+Partition  22,000              13,830              16,002 (run R5)
+Spine      16,000              27,197              32,085 (run T6)
+Unit       192,000             137,837             160,101 and 48 SRAMs
 =========  ==================  ==================  ======================
 
 The partition is smaller than planned with ``WALKERS`` at 6, the top of its
@@ -486,7 +486,7 @@ is larger, because each of its eight lanes keeps a 16-entry response buffer
 of 28-bit words in flip-flops and the slot table keeps every road of the 32
 slots, 7,399 registers in all. The placed counts add the clock trees, the
 hold buffers on the restitched chains, the boundary register copies and
-repair, 11% in the partition and 19% in the spine. Counted as logic cells
+repair, 16% in the partition and 18% in the spine. Counted as logic cells
 after synthesis, without buffers and ties, the unit has 127,664.
 
 North pins sit above the spine, in layer order, with the west links west of

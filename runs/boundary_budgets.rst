@@ -139,5 +139,80 @@ Its first run was stopped by the kernel's out-of-memory killer in its
 second pass, with 25.8 GB in use beside other jobs. The second was
 stopped by hand after two passes (12,714 violations after the first, 2,058
 after the second), because it could not finish with the stages after it
-before the build was left. T6 has no routed result and no
-sign-off run yet, so flat timing of the revised budgets (X4) has not run.
+before the build was left.
+
+The third run (``make build/hru/5_2_route.odb`` with nothing large beside
+it) routed T6 clean in 2 hours 51 minutes at 12 threads, with a peak of
+25.0 GB. The router had 12,714 violations after its first pass, 2,058
+after the second, 1,229 after the third and 22 after the fourth. One M5
+spacing violation between ``u_merge/_2080_`` and the sensor keep-out's
+top edge (y = 178.168 um) stayed from the seventh pass on, and the 35th
+pass, one of its stubborn-tile passes, removed it::
+
+    [INFO DRT-0267] cpu time = 24:12:20, elapsed time = 02:51:00, memory = 21374.00 (MB), peak = 25008.36 (MB)
+    route: wrote build/hru/5_2_route.odb
+    Checked the keep-out at 193.680 134.168 229.680 178.168, with 32284 routed nets
+    Top floorplan check passed
+
+Extraction then read setup 36 ps worse than global routing, on the same
+``trk_ready`` paths. The routed change can only swap threshold voltages,
+and every cell on the worst path is already SLVT, so its 252 swaps cut the
+total but not the worst slack::
+
+    Corner slow: setup WNS -36.0 TNS -1786.0, hold WNS 24.4 TNS 0.0 ps
+    eco: 335 cells sped up for setup
+    Corner slow: setup WNS -36.0 TNS -300.6, hold WNS 24.4 TNS 0.0 ps
+
+The final report in each mode, read as sign-off reads it
+(``make hru-modes``)::
+
+    6_final_func timing: Corner slow: setup WNS -36.0 TNS -300.6, hold WNS 24.4 TNS 0.0 ps
+    6_final_func timing: Corner fast: setup WNS 149.7 TNS 0.0, hold WNS 4.2 TNS 0.0 ps
+    6_final_shift timing: Corner slow: setup WNS 6288.8 TNS 0.0, hold WNS 17.6 TNS 0.0 ps
+    6_final_shift timing: Corner fast: setup WNS 6547.2 TNS 0.0, hold WNS 6.7 TNS 0.0 ps
+
+The worst path runs from ``trk_ready`` through the port buffer and one
+AOI21 (87.8 ps, with a 69 ps output slew) to a chain of five buffers across
+the spine (one of them 66.1 ps for its wire) and four gates of lane 0 into
+``u_merge/g_lane[0].u_lane/resp_ready``. That register is one of the fitter
+interface's port registers, and with the derates its clock arrives 91.7 ps
+before the budget's reference (506.4 against 598.1 ps), so the 555 ps input
+budget leaves the path 405 ps for its 441 ps. Repair at global route had
+already stopped at -0.4 ps on it (RSZ-0062, "Unable to repair all setup
+violations"), and the stage started detailed routing at -0.8 ps because
+routing had so far gained 20 to 45 ps. On T6 it lost 35 ps.
+``make hru-clocks`` passes: every interface's port registers lie within
+30 ps of their mean (29.4 ps at worst, the hit links at SS)::
+
+    Clock clk  slow  7403 registers, insertion mean  558.2 min  535.1 max  591.7, spread  56.6 ps
+    Clock clk  fast  7403 registers, insertion mean  341.6 min  326.7 max  367.9, spread  41.2 ps
+    Clock arrival check passed
+
+Sign-off of T6 (``signoff run signoff/hru.toml -j 4``, without
+``--record``) fails setup, and every other check that had ended passes.
+Its DRC check had run 132 of its 344 windows in 70 minutes when the build
+was left, so the run has no last line and wrote no figures::
+
+    FAIL  slack        29 of 30 items passed, 855 s
+            fail setup/func/SS: -0.035157 ns (at least 0), trk_ready to u_merge/g_lane[0].u_lane/resp_ready$_SDFF_PN0_/D; 54 of 15696 endpoints miss, by 0.251 ns in all
+    PASS  lvs          7 of 7 items passed, 899 s
+    PASS  routing      6 of 6 items passed, 1173 s
+    PASS  power        4 of 4 items passed, 1250 s
+    PASS  ir           2 of 2 items passed, 1587 s
+    PASS  clocks       16 of 16 items passed, 1679 s
+    PASS  equiv        6 of 6 items passed, 1680 s
+    PASS  gatesim      24 of 24 items passed, 1989 s
+    PASS  mutants      2 of 2 items passed, 4032 s
+
+Hold at FF is +4.8 ps in its reports, the IR drop 1.32% (VDD), and the
+mutants caught 29 of 30 and 19 of 20 in control. The project's scripts on
+the final database count 32,085 cells and 5,140.7 um2 of standard cells
+in the spine, 2.2% of them SLVT, and 1,036 hold buffers (471 on port
+paths, 419 on scan hops, 146 functional; T5 had 1,276). The scan shift
+simulation shifts all 40 chains with no wrong bit (run S4).
+
+A fix at the cause needs the top rebuilt from placement, with the lanes'
+logic behind ``trk_ready`` placed nearer the port or its registers
+clocked later within the 30 ps that the interface allows. It was not
+started in this build, because a rebuild of the top takes about five
+hours.

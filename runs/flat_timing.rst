@@ -322,5 +322,48 @@ Each unit session fails, on these counts:
 These need a revision of the scan and output hold budgets at both levels,
 and each level rebuilt under them. The revision and the partition's
 rebuild are runs R4 and R5 (see Boundary budgets, second attempt), and the
-top's rebuild is run T6, which has not been routed. They stand in
+top's rebuild is run T6 (see Run X4 below).
+
+Run X4: the revised budgets
+---------------------------
+
+Run X4 times runs R5 and T6 with the same script (``make flat-timing``, 8
+sessions at 2 threads). No endpoint is unconstrained. The four partition
+sessions pass, and three of the four unit sessions fail::
+
+    func_SS   FAIL: whole unit setup WNS -35.3 ps
+    func_FF   FAIL: 18 in ports over their share on the partition side, hold
+    shift_SS  PASS
+    shift_FF  FAIL: 18 in ports over their share on the partition side, hold
+    flat timing: 3 of 8 sessions failed, summary in build/flat/summary.rpt
+
+==========  ================  ================  ================  ==============
+Mode and    Whole setup       Whole hold        Boundary setup    Boundary hold
+corner      X3 / X4 (ps)      X3 / X4 (ps)      X3 / X4 (ps)      X3 / X4 (ps)
+==========  ================  ================  ================  ==============
+func SS     +10.4 / -35.3     +20.2 / +23.8     +51.2 / +245.4    +20.2 / +123.1
+func FF     +173.1 / +149.0   +6.9 / +4.7       +272.8 / +463.0   +7.1 / +40.2
+shift SS    +6,113 / +6,058   +20.2 / +23.8     +6,113 / +6,058   +20.2 / +123.1
+shift FF    +6,432 / +6,399   +6.9 / +4.7       +6,432 / +6,399   +7.1 / +40.2
+==========  ================  ================  ================  ==============
+
+The revision did what it was for. Every spine side now lies within its
+share: at SS the inputs take at most 541.0 ps (``u_layer5``) and the
+outputs 433.1 ps of 650 ps, the scan passthroughs included, and on the
+hold side the spine captures partition outputs no later than the -110 ps
+budget allows. The boundary paths gained 194 ps of setup and 103 ps of
+hold at SS.
+
+The whole-unit setup miss is the top's own ``trk_ready`` path of run T6
+(see Boundary budgets, second attempt), which sign-off reports at -35.2 ps.
+It does not cross a partition boundary.
+
+The partition side fails on hold in ``func`` and ``shift`` at FF, on
+``scan_in[2]`` and ``scan_in[3]`` of every copy (and ``scan_in[1]`` of
+``u_layer2`` and ``u_layer6``), by 0.0 to 9.9 ps. Flat, the partition's
+own paths from those pins read up to 9.9 ps less hold than its -30 ps
+input budget gives it, the derate on the top's clock tree that X2
+describes. The partition meets the budget alone (run R5, hold +11.0 ps at
+FF), but its input hold repair keeps too little beyond it for these four
+pins. The whole unit still meets hold (+4.7 ps at FF). The item stays in
 ``signoff/pending`` under ``hru_flat_timing``.

@@ -52,15 +52,20 @@ R5     partition, routed, GDS,     +68.6       0         +11.0   0          0 ro
        input hold repaired                                                  markers,
        against a tighter budget;                                            DRC 0
        sign-off PASS
-T6     top from synthesis on R5's  -0.8 flow   -0.8      +15.1   0          not run   n/a    not measured
-       views, revised budgets;
-       global route; detailed
-       route not finished
+T6     top from synthesis on R5's  -35.2       -251      +4.8    0          0 router  n/a    spine 5,141
+       views, revised budgets;                                              markers,
+       routed, GDS; sign-off                                                DRC not
+       fails setup on                                                       finished
+       ``trk_ready``
 E2     partition hit cap, ECO on   +40.3       0         +11.8   0          62        42.8%  2,346
        R5's routed database;                                                corner-
        sign-off FAIL (routing,                                              spacing
        DRC)                                                                 markers,
                                                                             DRC 33
+E3     partition hit cap, E2's     +40.5       0         +11.6   0          0 router  42.8%  2,346
+       change routed from its                                               markers,
+       guides; sign-off                                                     DRC 0
+       PASS
 =====  ==========================  ==========  ========  ======  =========  ========  =====  ===============
 
 Function runs
@@ -118,6 +123,14 @@ E1     ECO bench: ``signoff run`` of the bench,     12 runs pass on the ECO buil
        coverage and mutants on                      5 fail on the frozen RTL;
        ``build/eco/src``                            lines and branches 99.7%,
                                                     mutants 26 to 29 of 30
+X4     ``make flat-timing`` on R5 and T6            spine sides within their share;
+                                                    3 of 8 sessions fail: unit setup
+                                                    -35.3 ps (SS, ``trk_ready``),
+                                                    partition side of ``scan_in[2]``
+                                                    and ``[3]`` over its hold share
+                                                    by up to 9.9 ps (FF)
+S4     ``make scan-shift-hru_layer_eco              E3's 4 chains and T6's 40 chains
+       scan-shift-hru`` on E3 and T6                shift with no wrong bit
 =====  ===========================================  =================================
 
 Records
@@ -133,10 +146,10 @@ Records
 * Flat timing of the assembled unit (run X1)
 * Scan shift simulation (run S1)
 * Closure of both levels (runs R3 and T5)
-* Boundary budgets, second attempt (runs R4 and R5)
-* Hit cap on the routed partition (run E2)
+* Boundary budgets, second attempt (runs R4, R5 and T6)
+* Hit cap on the routed partition (runs E2 and E3)
 
 The pictures in ``images/`` are drawn by ``make pictures``: the placed
 ones (``scripts/layout_picture.tcl``) from the stitched databases of runs
-R3 and T5, and the routed ones
-(``scripts/gds_picture.py``) from the GDS of runs R3 and T5.
+R5 and T6, and the routed ones (``scripts/gds_picture.py``) from the GDS of
+runs R5 and T6.

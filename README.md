@@ -8,49 +8,54 @@ eight copies of one layer partition (`hru_layer`, 48 SRAM macros in all)
 around a central spine (`hru`), with the west column mirrored and a sensor
 keep-out on the spine.
 
-![Routed top level, run T5](runs/images/hru_routed_small.png)
+![Routed top level, run T6](runs/images/hru_routed_small.png)
 
 The partition is signed off under the revised boundary budgets:
 `signoff run signoff/hru_layer.toml` ends in SIGNOFF PASS on run R5, which
 was built again from synthesis in an empty build folder with the same
-figures. The top on R5's views (run T6) reached global route, and its
-detailed route did not finish. The last top signed off, run T5, was built on the
-partition of run R3, under the budgets that flat timing (run X3) showed to
-be split wrongly between the levels. The late change (the per-superstrip hit
-cap) is an engineering change on R5's routed database (run E2) that meets
-timing and the 2% cell limit but fails sign-off on 62 corner-spacing
-markers, and the top around it has not been run. Release 1.0 has not been
-made.
+figures. The late change (the per-superstrip hit cap) is an engineering
+change on R5's routed database: run E3 routes it clean, and
+`signoff run signoff/hru_layer_eco.toml` ends in SIGNOFF PASS. The top on
+R5's views (run T6) is routed clean and its scan chains shift, but it
+misses setup by 35.2 ps at SS on the fitter's `trk_ready` input, so it is
+not signed off. The last top signed off, run T5, was built on the partition
+of run R3, under the budgets that flat timing (run X3) showed to be split
+wrongly between the levels. The top around the changed partition has not
+been run, and release 1.0 has not been made: the build is not signed off.
 
 ## Targets and results
 
 Figures come from the runs named in the last column. The partition figures
-of R5 come from commit 567a50b and those of E2 from commit 0b57c10. The top
-figures of T5 come from the flow as committed in 9292c28 with the routed
-change of 2f8a12e (see `runs/hru_closure.rst`). The run table and a record of
+of R5 come from commit 567a50b and those of E3 from commit ff023cb. The top
+figures of T6 come from the flow as committed in 567a50b with the fixes of
+f92e266 and 9ad0d79 (see `runs/boundary_budgets.rst`), and those of T5 from
+9292c28 with the routed change of 2f8a12e (see `runs/hru_closure.rst`).
+T6's sign-off run had not finished its DRC windows when the build was left,
+so its figures come from the checks that had ended and from the project's
+own scripts. The run table and a record of
 each run are in `runs/`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Core clock, partition, routed and extracted | 1.111 ns at SS, 0.63 V, 100 C | setup +68.6 ps (SS), hold +11.0 ps (FF) | R5 |
-| Core clock, partition with the hit cap | 1.111 ns at SS | setup +40.3 ps (SS), hold +11.8 ps (FF) | E2 |
-| Core clock, top, routed and extracted | 1.111 ns at SS | setup +11.1 ps (SS), hold +6.9 ps (FF) on R3's views; not yet measured on R5's | T5 |
-| Flat timing of the unit, both modes, SS and FF | no violation, each side within its share | whole unit: setup +10.4 ps (SS), hold +6.9 ps (FF); spine side over its share on the scan passthroughs, one reset and the output hold side | X3 |
-| Hit cap change, cells added or resized | at most 2% of the partition (320 of 16,008) | 274 added, 0 resized | E2 |
+| Core clock, partition with the hit cap | 1.111 ns at SS | setup +40.5 ps (SS), hold +11.6 ps (FF) | E3 |
+| Core clock, top, routed and extracted | 1.111 ns at SS | setup -35.2 ps (SS), hold +4.8 ps (FF) on R5's views: not met; setup +11.1 ps, hold +6.9 ps on R3's views | T6, T5 |
+| Flat timing of the unit, both modes, SS and FF | no violation, each side within its share | whole unit: setup -35.3 ps (SS, T6's `trk_ready`), hold +4.7 ps (FF); every spine side within its share; partition side of `scan_in[2]` and `[3]` over its hold share by up to 9.9 ps (FF) | X4 |
+| Hit cap change, cells added or resized | at most 2% of the partition (320 of 16,008) | 274 added, 0 resized | E3 |
 | Sustained workload, four active walkers | at least 6 hits a cycle | 6.307 | B2 |
 | Road latency, no contention | at most 13 cycles | 10 | B2 |
-| Unit cells | about 192,000 and 48 SRAMs | 160,360 placed (8 x 16,002 and 32,344) and 48 SRAMs; 127,664 logic cells over both levels after synthesis (`all_levels_cells`) | R5, T5 |
+| Unit cells | about 192,000 and 48 SRAMs | 160,101 placed (8 x 16,002 and 32,085) and 48 SRAMs; 127,664 logic cells over both levels after synthesis (`all_levels_cells`, T5) | R5, T6 |
 | Partition utilization | 50% | 42.6% | R5 |
-| SLVT share, each level | at most 25% | 0.3% partition, 2.2% top | R5, T5 |
-| Coverage | 90% of lines and branches | top 99.7% and 99.7%, partition 100% and 100% | T5, R5 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; partition 28 of 30, 20 of 20 | T5, R5 |
-| Static IR drop | 0.5% partition, 1.5% top | partition 0.40%, top 1.37% | R5, T5 |
-| Clock slew at TT | at most 60 ps | partition 57.9 ps, top 35.3 ps | R5, T5 |
-| Port registers off their mean clock arrival | at most 30 ps (own), 55.6 ps (sign-off) | partition 23.2 ps, top 29.5 ps | R5, T5 |
-| Hold buffers | none planned | partition 1,100, top 1,276 | R5, T5 |
-| Routing, DRC and LVS | clean | partition and top: no router marker, DRC 0, LVS pass; partition with the hit cap: 62 corner-spacing markers, 33 DRC errors | R5, T5, E2 |
-| Scan shift, every chain | no wrong bit | 4 partition chains and 40 top chains shift (R3 and T5); R5's and E2's 4 chains shift | S2, S3, E2 |
-| Power on the workload | none set | partition 35.4 mW, top 293.8 mW | R5, T5 |
+| SLVT share, each level | at most 25% | 0.3% partition, 2.2% top | R5, T6 |
+| Coverage | 90% of lines and branches | top 99.7% and 99.7% (T5, and passed on T6), partition 100% and 100% | T5, T6, R5 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; partition 28 of 30, 20 of 20; with the hit cap 29 of 30, 19 of 20 | T6, R5, E3 |
+| Static IR drop | 0.5% partition, 1.5% top | partition 0.40%, top 1.32% | R5, T6 |
+| Clock slew at TT | at most 60 ps | partition 57.9 ps, with the hit cap 58.7 ps, top 35.3 ps (T5; T6 passes sign-off's clocks check) | R5, E3, T5, T6 |
+| Port registers off their mean clock arrival | at most 30 ps (own), 55.6 ps (sign-off) | partition 23.2 ps, top 29.4 ps (`make hru-clocks`) | R5, T6 |
+| Hold buffers | none planned | partition 1,100, top 1,036 (port 471, scan 419, functional 146) | R5, T6 |
+| Routing, DRC and LVS | clean | partition and partition with the hit cap: no router marker, DRC 0, LVS pass; top: no router marker and LVS pass (T6), DRC 0 (T5; T6's DRC not finished) | R5, E3, T6, T5 |
+| Scan shift, every chain | no wrong bit | R5's and E3's 4 chains and T6's 40 chains shift | S3, S4 |
+| Power on the workload | none set | partition 35.4 mW, with the hit cap 35.3 mW, top 293.8 mW (T5) | R5, E3, T5 |
 
 The unit's size is set out in the specification (Floorplan, Size): the
 partition is 63% of its planned size after synthesis with the walker count
@@ -66,26 +71,25 @@ coverage and mutants at both levels, the constraints of both modes at both
 levels, the partition's sign-off under the revised budgets, the four-state
 reset simulation, the proof of the registered port enable (`make proofs`),
 the scan shift simulation of both levels, the hit cap's specification,
-review, patches and bench, and its engineering change through timing.
+review, patches and bench, and its engineering change on the partition
+(run E3).
 
 Open, each with its figure in `signoff/pending` where a check measures it:
 
-* The top on R5's views (run T6). It is placed and its clock tree is
-  built, and at global route it misses setup by 0.8 ps at SS in the flow's
-  view, where routing has so far gained 20 to 45 ps. Its detailed route did
-  not finish, so it has no sign-off run yet.
-  Until it has, the top's sign-off and flat timing of the unit rest on runs
-  T5 and X3, whose partition budgets were revised since.
-* Flat timing's split of the boundary paths, measured on R3 and T5 (run
-  X3). The budgets of both levels were revised for it, and the partition
-  passes under them (R5); the split is judged again once T6 is routed.
-* The hit cap's routing. The change is routed around the untouched nets
-  held as special wires, and the router keeps no corner spacing against
-  them, so sign-off finds 62 markers (run E2). The stage now counts them
-  as sign-off does and stops until they are repaired.
+* The top's setup on `trk_ready` (run T6): -35.2 ps at SS in `func`, 54
+  endpoints, all from that input into the lanes' port registers through
+  one AOI21 and a buffer chain across the spine. Repair at global route
+  stopped at -0.4 ps, and routing lost 35 ps more. The fix needs the top
+  rebuilt from placement, which takes about five hours and was not started.
+* Flat timing of R5 and T6 (run X4). The revised budgets hold on the spine
+  side (541.0 ps at most of 650 ps), and the whole unit meets hold, but the
+  partition side of `scan_in[2]` and `scan_in[3]` of every copy takes up to
+  9.9 ps more hold at FF than its -30 ps budget gives it, and the whole
+  unit misses setup on T6's `trk_ready` path.
 * The top with the changed partition (`signoff/hru_eco.toml`), its flat
   timing (`make flat-timing-eco`) and the hand-off of the changed build.
-  None of them has run on the current builds.
+  None of them has run. They start from the frozen top's routed database,
+  and T6 misses setup, so they wait for the rebuilt top.
 * The partition's utilization is 42.6% against 50%, because the RTL is
   smaller than the plan's estimate and the 84 um table macro sets the
   outline.
