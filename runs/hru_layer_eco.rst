@@ -155,3 +155,37 @@ checkout's parent, so sign-off's lock comparison had nothing to compare
 ``make scan-shift-hru_layer_eco`` shifts all four chains (2,948 scan flops)
 with no wrong bit on E2 and on E3 (run S4). The top with the changed
 partition (``signoff/hru_eco.toml``) was not run on this build.
+
+The top around the change (runs T7, X5 and S5)
+----------------------------------------------
+
+Run T7 reassembles the top from run T6's routed database with E3's views
+and GDS (``make hru_eco-layout``). The abstract equals the frozen one, so
+the top keeps its cells and wires, and its change stage found nothing to
+swap::
+
+    hru_eco: starting from build/hru/6_final.odb
+    Corner slow: setup WNS -36.0 TNS -301.2, hold WNS 24.3 TNS 0.0 ps
+    Corner fast: setup WNS 149.7 TNS 0.0, hold WNS 4.2 TNS 0.0 ps
+    eco: wrote 0 swaps to build/hru_eco/5_3_eco_swaps.tcl
+
+In each mode, read as sign-off reads it, it gives T6's figures within
+0.6 ps of total slack: ``func`` setup -36.0 ps at SS on the same
+``trk_ready`` path, hold +4.2 ps at FF; ``shift`` hold +6.7 ps at FF. The
+top with the change therefore inherits T6's setup miss, and its sign-off
+(``signoff/hru_eco.toml``) was not run.
+
+Flat timing of the build with the change (run X5, ``make
+flat-timing-eco`` on E3 and T7) gives X4's result: no endpoint is
+unconstrained, the whole unit misses setup by 35.3 ps at SS on
+``trk_ready`` and meets hold (+4.7 ps at FF), every spine side lies within
+its share, and at FF the partition side of ``scan_in[1]`` to
+``scan_in[3]`` takes up to 11.0 ps more hold than its budget (20 ports,
+against 18 in X4)::
+
+    flat timing: 3 of 8 sessions failed, summary in build/flat/eco/summary.rpt
+
+The scan shift simulation of T7 (run S5, ``make scan-shift-hru_eco``)
+shifts all 40 chains with no wrong bit. The hand-off views of either build
+(``make views``) were not built.
+

@@ -66,6 +66,10 @@ E3     partition hit cap, E2's     +40.5       0         +11.6   0          0 ro
        change routed from its                                               markers,
        guides; sign-off                                                     DRC 0
        PASS
+T7     top from T6's routed        -36.0       -301      +4.2    0          T6's      n/a    spine 5,141
+       database around E3's        flow, func                               wiring
+       views; no swap; sign-off
+       not run
 =====  ==========================  ==========  ========  ======  =========  ========  =====  ===============
 
 Function runs
@@ -131,6 +135,12 @@ X4     ``make flat-timing`` on R5 and T6            spine sides within their sha
                                                     by up to 9.9 ps (FF)
 S4     ``make scan-shift-hru_layer_eco              E3's 4 chains and T6's 40 chains
        scan-shift-hru`` on E3 and T6                shift with no wrong bit
+X5     ``make flat-timing-eco`` on E3 and T7        as X4: unit setup -35.3 ps (SS,
+                                                    ``trk_ready``), partition side
+                                                    of ``scan_in[1]`` to ``[3]``
+                                                    over its hold share by up to
+                                                    11.0 ps (FF)
+S5     ``make scan-shift-hru_eco`` on T7            40 chains shift with no wrong bit
 =====  ===========================================  =================================
 
 Records
@@ -147,7 +157,7 @@ Records
 * Scan shift simulation (run S1)
 * Closure of both levels (runs R3 and T5)
 * Boundary budgets, second attempt (runs R4, R5 and T6)
-* Hit cap on the routed partition (runs E2 and E3)
+* Hit cap on the routed partition (runs E2, E3, T7, X5 and S5)
 
 The pictures in ``images/`` are drawn by ``make pictures``: the placed
 ones (``scripts/layout_picture.tcl``) from the stitched databases of runs

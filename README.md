@@ -20,8 +20,9 @@ R5's views (run T6) is routed clean and its scan chains shift, but it
 misses setup by 35.2 ps at SS on the fitter's `trk_ready` input, so it is
 not signed off. The last top signed off, run T5, was built on the partition
 of run R3, under the budgets that flat timing (run X3) showed to be split
-wrongly between the levels. The top around the changed partition has not
-been run, and release 1.0 has not been made: the build is not signed off.
+wrongly between the levels. The top around the changed partition (run T7)
+inherits T6's setup miss and was not signed off, and release 1.0 has not
+been made: the build is not signed off.
 
 ## Targets and results
 
@@ -86,10 +87,12 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   partition side of `scan_in[2]` and `scan_in[3]` of every copy takes up to
   9.9 ps more hold at FF than its -30 ps budget gives it, and the whole
   unit misses setup on T6's `trk_ready` path.
-* The top with the changed partition (`signoff/hru_eco.toml`), its flat
-  timing (`make flat-timing-eco`) and the hand-off of the changed build.
-  None of them has run. They start from the frozen top's routed database,
-  and T6 misses setup, so they wait for the rebuilt top.
+* The top with the changed partition (run T7). It is built from T6's
+  routed database and inherits its setup miss (-36.0 ps at SS in the
+  flow's `func` view), so its sign-off (`signoff/hru_eco.toml`) was not
+  run. Its flat timing (run X5) fails as X4 does, and its scan chains
+  shift (run S5).
+* The hand-off views of both builds (`make views`) were not built.
 * The partition's utilization is 42.6% against 50%, because the RTL is
   smaller than the plan's estimate and the 84 um table macro sets the
   outline.
