@@ -128,6 +128,29 @@ The minimum delays are the hold budgets. A partition output holds for
 change 30 ps before it, because the clock paths of a boundary path take
 opposite derates over the whole tree.
 
+Flat timing
+-----------
+
+``make flat-timing`` and ``make flat-timing-eco`` time the assembled unit
+flat in OpenSTA, both netlists with their extracted parasitics, in
+``func`` and ``shift`` at SS and FF. Neither build meets them yet:
+
+==========================  =====================  =====================
+Figure                      Frozen build (X4)      With the hit cap (X5)
+==========================  =====================  =====================
+Whole unit, setup at SS     -35.3 ps (func)        -35.3 ps (func)
+Whole unit, hold at FF      +4.7 ps                +4.7 ps
+Boundary paths, setup, SS   +245.4 ps              +247.5 ps
+Boundary paths, hold, FF    +40.2 ps               +38.5 ps
+Unconstrained endpoints     0                      0
+==========================  =====================  =====================
+
+The setup miss is the top's own path from ``trk_ready``. Every boundary
+path meets timing, and the spine side of each lies within its share. At
+FF, though, the partition side of two or three scan inputs of each copy
+takes up to 9.9 ps (X4) or 11.0 ps (X5) more hold than its budget. Both
+items are open in the README.
+
 Scan
 ----
 
