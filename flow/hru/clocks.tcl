@@ -381,3 +381,113 @@ proc balance_clock_tree {} {
   }
   balance $branches
 }
+
+# Useful skew at an input's capture registers
+# Each register that the input reaches and that misses the setup target (ps) at the slow corner is clocked later
+# by delay buffers in front of its clk pin, shared by the registers of one leaf net, while its arrival stays at
+# least a margin inside the limit on a port register's distance from the clock's mean at both corners. Returns
+# the number of delay buffers added.
+proc delay_captures {port target margin} {
+  set block [ord::get_db_block]
+  set arrivals [dict get [register_arrivals] clk]
+  set means [dict create]
+  foreach corner {slow fast} {
+    dict set means $corner [mean [lmap {name corners} $arrivals {dict get $corners $corner}]]
+  }
+  set per_buffer {slow 19.0 fast 12.0}
+
+  # Registers that miss the target, grouped by leaf net
+  set groups [dict create]
+  foreach end [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $target] {
+    set slack [get_property $end slack]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $end endpoint]]]
+    set name [$inst getName]
+    if {![dict exists $arrivals $name]} continue
+    set clock_pin [$inst findITerm CLK]
+    set room Inf
+    foreach corner {slow fast} {
+      set left [expr {[dict get $means $corner] + $::port_arrival_limit - $margin - [dict get $arrivals $name $corner]}]
+      set room [expr {min($room, floor($left / [dict get $per_buffer $corner]))}]
+    }
+    set need [expr {int(ceil(($target - $slack) / [dict get $per_buffer slow]))}]
+    dict lappend groups [[$clock_pin getNet] getName] [list $clock_pin $need [expr {int($room)}] $slack]
+  }
+
+  # One chain a leaf, as long as its most needy register asks and its least roomy one allows
+  set added 0
+  set serial 0
+  set chains [dict create]
+  set chain_pins [dict create]
+  dict for {leaf members} $groups {
+    set need [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]]
+    set room [tcl::mathfunc::min {*}[lmap member $members {lindex $member 2}]]
+    set count [expr {max(0, min($need, $room))}]
+    set pins [lmap member $members {lindex $member 0}]
+    puts [format "skew: %-36s %2d registers, worst %+6.1f ps, %d delay buffers" $leaf [llength $pins] \
+      [tcl::mathfunc::min {*}[lmap member $members {lindex $member 3}]] $count]
+    if {!$count} continue
+    begin_clock_edit
+    set dbu [$block getDbUnitsPerMicron]
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [$pin getAvgXY] found px py
+      set x [expr {$x + $px / double($dbu) / [llength $pins]}]
+      set y [expr {$y + $py / double($dbu) / [llength $pins]}]
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      set name ${port}_skew_[incr serial]
+      set input [[lindex $pins 0] getNet]
+      set output [clock_net ${name}_net]
+      foreach pin $pins {
+        $pin disconnect
+        $pin connect $output
+      }
+      dict lappend chains $leaf [place_clock_buffer $::clock_delay_buffer $name $input $output $x $y]
+      incr added
+    }
+    dict set chain_pins $leaf $pins
+  }
+  end_clock_edit
+
+  # Measure, and take the last buffer off each chain that puts a register past the limit less half the margin
+  while {$added} {
+    estimate_parasitics -$::balance_parasitics
+    set arrivals [dict get [register_arrivals] clk]
+    foreach corner {slow fast} {
+      dict set means $corner [mean [lmap {other corners} $arrivals {dict get $corners $corner}]]
+    }
+    set removed 0
+    dict for {leaf buffers} $chains {
+      if {![llength $buffers]} continue
+      set over 0
+      foreach pin [dict get $chain_pins $leaf] {
+        set name [[$pin getInst] getName]
+        foreach corner {slow fast} {
+          if {[dict get $arrivals $name $corner] > [dict get $means $corner] + $::port_arrival_limit - $margin / 2.0} {
+            set over 1
+          }
+        }
+      }
+      if {!$over} continue
+      begin_clock_edit
+      set buffer [lindex $buffers end]
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      foreach pin [dict get $chain_pins $leaf] {
+        $pin disconnect
+        $pin connect $input
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      dict set chains $leaf [lrange $buffers 0 end-1]
+      puts "skew: $leaf takes one delay buffer off"
+      incr added -1
+      incr removed
+    }
+    end_clock_edit
+    if {!$removed} break
+  }
+  return $added
+}

@@ -21,7 +21,18 @@ if {![grt::have_routes]} {
 # Extraction read slews up to 18% above the global-route estimate on long spine nets, so slew is repaired
 # with that much in hand.
 repair_design -slew_margin $grt_slew_margin
+# trk_ready's path is mostly wire, which extraction read 21 ps slower than the global route's estimate, and the
+# routed tree clocked its capture registers 14 ps earlier against the reference register (run T6: -0.8 ps here,
+# -36.0 ps routed), so its capture registers are repaired with 35 ps more margin.
+set trk_captures {}
+foreach pin [get_fanout -from [get_ports trk_ready] -endpoints_only -flat] {
+  if {![get_property $pin is_port]} {
+    lappend trk_captures [get_pins [get_full_name [get_cells -of_objects $pin]]/CLK]
+  }
+}
+set_clock_uncertainty -setup [expr {35.0 + $trk_setup_extra}] $trk_captures
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
+unset_clock_uncertainty -setup $trk_captures
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # Legalize the repair buffers and route their nets

@@ -30,6 +30,17 @@ report_clock_arrivals
 balance_clock_tree
 estimate_parasitics -global_routing
 report_clock_arrivals
+
+# Clock trk_ready's capture registers later
+# trk_ready enters at the south edge, and the lane registers that it reaches sit beside their partitions, up to
+# 290 um north, so its path is mostly wire, while some lanes are clocked up to 18 ps before the clock's mean.
+# Repair at global route left it at -0.4 ps, and routing lost 35 ps more (run T6). Registers that miss the
+# repair's margin and those 35 ps are clocked later, staying 10 ps inside the port registers' limit.
+set skew_buffers [delay_captures trk_ready [expr {$repair_setup_margin + $trk_setup_extra}] 10.0]
+puts "grt: $skew_buffers delay buffers in front of trk_ready's capture registers"
+estimate_parasitics -global_routing
+report_clock_arrivals
+
 report_stage 5_1_grt_before_repair
 
 write_db $build/5_1_grt_clock.odb

@@ -25,6 +25,64 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
+# Wide wires on trk_ready's long nets
+# trk_ready's path to the lanes is mostly wire, and extraction read it 21 ps slower than the global route's
+# estimate, most of it on a net of 122 um that the router kept on M3 (run T6). Every net between trk_ready and
+# its capture registers whose pins span more than the limit gets double width and spacing on M2 to M7, which
+# halves its resistance and its coupling to the next track.
+proc cone_nets {port} {
+  set block [ord::get_db_block]
+  set pending [list [[$block findBTerm $port] getNet]]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  dict values $seen
+}
+
+proc pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] -
+    [tcl::mathfunc::min {*}$ys]) / double($dbu)}
+}
+
+create_ndr -name port_wide -spacing {M2:M7 *2} -width {M2:M7 *2}
+set wide_rule [[ord::get_db_block] findNonDefaultRule port_wide]
+set wide_nets 0
+foreach net [cone_nets trk_ready] {
+  if {[pin_span $net] > $wide_span} {
+    $net setNonDefaultRule $wide_rule
+    incr wide_nets
+    puts [format "route: %s spans %.1f um, routed wide" [$net getName] [pin_span $net]]
+  }
+}
+puts "route: $wide_nets nets from trk_ready routed wide"
+
 # Detailed routing
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 detailed_route -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1

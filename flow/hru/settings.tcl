@@ -58,6 +58,8 @@ set apb_first_chain 39
 set min_routing_layer M2
 set max_routing_layer M7
 set clock_routing_layers M4-M7
+# Nets from trk_ready to its capture registers whose pins span more than this (um) are routed at double width
+set wide_span 30.0
 set routing_adjustment 0.25
 
 set grt_slew_margin 20
@@ -70,7 +72,8 @@ set eco_hold_margin 5.0
 set eco_hold_buffer_percent 5
 
 # Detailed routing starts only when global route leaves no worse slack than these (ps), at either corner.
-set route_setup_floor -20.0
+# Routing lost 35 ps of setup on trk_ready's path (run T6), so setup must be met here.
+set route_setup_floor 0.0
 set route_hold_floor -5.0
 
 # Targets
@@ -95,3 +98,5 @@ set port_arrival_limit 30.0
 set hold_margin 15.0
 set hold_buffer_percent 40
 set repair_setup_margin 10.0
+# trk_ready's capture registers take this much more setup margin at global route (see grt.tcl)
+set trk_setup_extra 35.0
