@@ -26,9 +26,16 @@ repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
 # Global routing reads a long input net slower than extraction does, and the budgets' reference register comes
 # out earlier once routed, so scan_in[1] lost 16 ps of hold from global route to the routed database and missed
 # by 4.8 ps at sign-off (run R4). Inputs are repaired against a budget 20 ps tighter, which is then restored.
+# Flat timing reads the paths from the scan inputs up to 20 ps later than the partition alone does, because the
+# derate on the top's clock tree falls on the partition's side of the boundary. With the 20 ps alone, the
+# partition's side of scan_in[2] and scan_in[3] came out 4 to 11 ps short in every copy (runs X4 and X5), so
+# the scan inputs are repaired against a budget 20 ps tighter still.
 set port_hold_extra 20.0
+set scan_hold_extra 20.0
 set budget_inputs [delete_from_list [all_inputs] [get_ports clk]]
 set_input_delay {*}$::outside -min [expr {$::input_min - $port_hold_extra}] $budget_inputs
+set_input_delay {*}$::outside -min [expr {$::input_min - $port_hold_extra - $scan_hold_extra}] \
+  [get_ports {scan_in[*]}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_input_delay {*}$::outside -min $::input_min $budget_inputs
 
