@@ -57,24 +57,45 @@ ci:
 	test $$failed -eq 0
 
 # Build both levels to GDS, then run the sign-off command at each level and every own check
-# The first step signs the partition off while the top is built on its views, two jobs side by side. It keeps
-# going past a failed partition sign-off, so that the top is still built and judged.
-SIGNOFF_STEPS := levels hru-signoff final-checks hru-clocks flat-timing scan-shift-hru_layer \
-  scan-shift-hru hru_layer_eco-signoff hru_eco-signoff hru_eco-clocks flat-timing-eco scan-shift-hru_layer_eco \
-  scan-shift-hru_eco fourstate proofs views
+# The release runs in four phases, and the steps of a phase side by side, each with its own log under
+# build/release. A phase starts once the one before it has ended, whatever its steps gave, so that every level is
+# still built and judged. The first phase is one make with three jobs, because its steps share the partition's
+# build: it signs the partition off while the top is laid out on its views and the hit cap's change is applied to
+# its routed database. The later phases only read what the first one built.
+SIGNOFF_PHASE_2 := hru-signoff hru_layer_eco-signoff hru_eco-layout final-checks hru-clocks scan-shift-hru_layer \
+  scan-shift-hru
+SIGNOFF_PHASE_3 := hru_eco-signoff hru_eco-clocks flat-timing scan-shift-hru_layer_eco scan-shift-hru_eco fourstate \
+  proofs
+SIGNOFF_PHASE_4 := flat-timing-eco views
+SIGNOFF_STEPS := levels $(SIGNOFF_PHASE_2) $(SIGNOFF_PHASE_3) $(SIGNOFF_PHASE_4)
 
 .PHONY: levels
 levels:
-	$(MAKE) --no-print-directory -k -j2 --output-sync=target hru_layer-signoff hru-layout
+	$(MAKE) --no-print-directory -k -j3 --output-sync=target hru_layer-signoff hru-layout hru_layer_eco-views
+
+# Run the steps of one phase side by side and wait for all of them
+define SIGNOFF_RUN
+	for step in $(1); do \
+	  echo "signoff: running $$step, log in build/release/$$step.log"; \
+	  { if $(MAKE) --no-print-directory $$step > build/release/$$step.log 2>&1; then echo 0; else echo 1; fi \
+	    > build/release/$$step.status; } & \
+	done; \
+	wait;
+endef
 
 signoff:
-	@passed=0; failed=0; \
+	@mkdir -p build/release; \
+	rm -f build/release/*.status; \
+	$(call SIGNOFF_RUN,levels) \
+	$(call SIGNOFF_RUN,$(SIGNOFF_PHASE_2)) \
+	$(call SIGNOFF_RUN,$(SIGNOFF_PHASE_3)) \
+	$(call SIGNOFF_RUN,$(SIGNOFF_PHASE_4)) \
+	passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: running $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  if [ "$$(cat build/release/$$step.status 2>/dev/null)" = 0 ]; then \
 	    echo "signoff: $$step passed"; passed=$$((passed + 1)); \
 	  else \
-	    echo "signoff: $$step FAILED"; failed=$$((failed + 1)); \
+	    echo "signoff: $$step FAILED"; tail -5 build/release/$$step.log; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
