@@ -25,11 +25,12 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-# Wide wires on trk_ready's long nets
+# Spaced wires on trk_ready's long nets
 # trk_ready's path to the lanes is mostly wire, and extraction read it 21 ps slower than the global route's
-# estimate, most of it on a net of 122 um that the router kept on M3 (run T6). Every net between trk_ready and
-# its capture registers whose pins span more than the limit gets double width and spacing on M2 to M7, which
-# halves its resistance and its coupling to the next track.
+# estimate, most of it on a net of 122 um that the router kept on M3, whose capacitance is three quarters
+# coupling (run T6). Every net between trk_ready and its capture registers whose pins span more than the limit
+# keeps double spacing on M2 to M7. Double width as well left 80 markers of the kit's rule that every shape on
+# M2 to M7 be a rectangle, on the wide nets' corners and via ends, after six passes (run T8).
 proc cone_nets {port} {
   set block [ord::get_db_block]
   set pending [list [[$block findBTerm $port] getNet]]
@@ -71,17 +72,17 @@ proc pin_span {net} {
     [tcl::mathfunc::min {*}$ys]) / double($dbu)}
 }
 
-create_ndr -name port_wide -spacing {M2:M7 *2} -width {M2:M7 *2}
-set wide_rule [[ord::get_db_block] findNonDefaultRule port_wide]
-set wide_nets 0
+create_ndr -name port_spaced -spacing {M2:M7 *2} -width {M2:M7 *1}
+set spaced_rule [[ord::get_db_block] findNonDefaultRule port_spaced]
+set spaced_nets 0
 foreach net [cone_nets trk_ready] {
-  if {[pin_span $net] > $wide_span} {
-    $net setNonDefaultRule $wide_rule
-    incr wide_nets
-    puts [format "route: %s spans %.1f um, routed wide" [$net getName] [pin_span $net]]
+  if {[pin_span $net] > $spaced_span} {
+    $net setNonDefaultRule $spaced_rule
+    incr spaced_nets
+    puts [format "route: %s spans %.1f um, routed at double spacing" [$net getName] [pin_span $net]]
   }
 }
-puts "route: $wide_nets nets from trk_ready routed wide"
+puts "route: $spaced_nets nets from trk_ready routed at double spacing"
 
 # Detailed routing
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers

@@ -58,8 +58,8 @@ set apb_first_chain 39
 set min_routing_layer M2
 set max_routing_layer M7
 set clock_routing_layers M4-M7
-# Nets from trk_ready to its capture registers whose pins span more than this (um) are routed at double width
-set wide_span 30.0
+# Nets from trk_ready to its capture registers whose pins span more than this (um) keep double spacing
+set spaced_span 30.0
 set routing_adjustment 0.25
 
 set grt_slew_margin 20
