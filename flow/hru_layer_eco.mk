@@ -57,8 +57,8 @@ $(HRU_LAYER_ECO_BUILD)/1_synth.v: $(HRU_LAYER_ECO_SOURCE)/design.json $(HRU_LAYE
 
 # Track the frozen partition by content
 # Its files are copied in from another build and keep that build's time stamps, which may be older than the
-# change's own files.
-$(HRU_LAYER_ECO_BUILD)/frozen.sum: FORCE
+# change's own files. They must exist first, because the release builds the change beside the frozen partition.
+$(HRU_LAYER_ECO_BUILD)/frozen.sum: FORCE | $(HRU_LAYER_BUILD)/6_final.odb $(HRU_LAYER_BUILD)/6_views.done
 	mkdir -p $(HRU_LAYER_ECO_BUILD)
 	sha256sum $(HRU_LAYER_ECO_FROZEN) > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
