@@ -373,8 +373,7 @@ that covers it. Bench runs are named by their plusargs (see Test plan).
        of the unit on R5 and the top rebuilt on its views (run X4): every
        spine side within its share (541.0 ps at most on inputs), but the
        partition side of ``scan_in[2]`` and ``scan_in[3]`` takes up to
-       9.9 ps more hold than its budget at FF (open, see
-       ``signoff/pending``)
+       9.9 ps more hold than its budget at FF (row 39)
    * - 34
      - Flat timing judges against another reference than sign-off
      - medium
@@ -423,7 +422,27 @@ that covers it. Bench runs are named by their plusargs (see Test plan).
        one AOI21 and a buffer chain across the spine, and misses by
        35.2 ps at SS in ``func``. Repair at global route stopped at
        -0.4 ps, and routing lost 35 ps more.
-     - Open. The top must be rebuilt from placement with that logic nearer
-       the port, or the lanes' capturing registers clocked later within
-       the interface's 30 ps.
-     - Sign-off of run T6 (see ``signoff/pending``)
+     - The clock balance stage puts a delay buffer in front of each leaf
+       whose capture registers miss setup by the repair's margin and 35 ps
+       more, while the interface's port registers stay within 25 ps of the
+       clock's mean. Repair at global route gives those registers the
+       35 ps, detailed routing starts only with setup met, and the long
+       nets of the input's cone keep double spacing. Open: the fix is not
+       yet routed with the committed rule.
+     - Global route of the fix on T6's tree: +13.5 ps, ``trk_ready``
+       +14.2 ps (attempt G3, against -0.8 ps). Run T8 routed it with the
+       wide nets and stalled on the kit's rectangle rule (see
+       ``signoff/pending``)
+   * - 39
+     - The partition's scan inputs take more hold than their share
+     - medium
+     - Flat timing reads the partition's paths from its scan inputs up to
+       20 ps later than the partition alone does, because the derate on
+       the top's tree falls on the partition's side, and ``scan_in[2]`` and
+       ``scan_in[3]`` came out up to 9.9 ps over their share at FF
+       (run X4).
+     - Hold repair at global route takes 40 ps in hand on the scan inputs,
+       against 20 ps on the other inputs.
+     - Partition sign-off of run R6 (PASS, in a clone) and flat timing of
+       R6 inside T6 (run X6: worst scan input's partition side +12.4 ps,
+       func and shift pass at FF)

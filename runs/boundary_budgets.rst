@@ -189,9 +189,10 @@ routing had so far gained 20 to 45 ps. On T6 it lost 35 ps.
     Clock arrival check passed
 
 Sign-off of T6 (``signoff run signoff/hru.toml -j 4``, without
-``--record``) fails setup, and every other check that had ended passes.
-Its DRC check had run 132 of its 344 windows in 70 minutes when the build
-was left, so the run has no last line and wrote no figures::
+``--record``) fails setup, and every other check passes but ``record``,
+which compares the figures with those recorded for T5 and fails on the
+setup slack alone. Its DRC check took 1 hour 56 minutes, and the run
+ended after the records of that build had been written::
 
     FAIL  slack        29 of 30 items passed, 855 s
             fail setup/func/SS: -0.035157 ns (at least 0), trk_ready to u_merge/g_lane[0].u_lane/resp_ready$_SDFF_PN0_/D; 54 of 15696 endpoints miss, by 0.251 ns in all
@@ -203,8 +204,11 @@ was left, so the run has no last line and wrote no figures::
     PASS  equiv        6 of 6 items passed, 1680 s
     PASS  gatesim      24 of 24 items passed, 1989 s
     PASS  mutants      2 of 2 items passed, 4032 s
+    PASS  drc          3 of 3 items passed, 6947 s
+    SIGNOFF FAIL hru (not signed off): 28 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, faults
 
-Hold at FF is +4.8 ps in its reports, the IR drop 1.32% (VDD), and the
+Hold at FF is +4.8 ps in its reports, the IR drop 1.32% (VDD), the
+power 293.6 mW (TT, workload), the clock slew 28.0 ps (TT), and the
 mutants caught 29 of 30 and 19 of 20 in control. The project's scripts on
 the final database count 32,085 cells and 5,140.7 um2 of standard cells
 in the spine, 2.2% of them SLVT, and 1,036 hold buffers (471 on port

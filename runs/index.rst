@@ -54,8 +54,8 @@ R5     partition, routed, GDS,     +68.6       0         +11.0   0          0 ro
        sign-off PASS
 T6     top from synthesis on R5's  -35.2       -251      +4.8    0          0 router  n/a    spine 5,141
        views, revised budgets;                                              markers,
-       routed, GDS; sign-off                                                DRC not
-       fails setup on                                                       finished
+       routed, GDS; sign-off                                                DRC 0
+       fails setup on
        ``trk_ready``
 E2     partition hit cap, ECO on   +40.3       0         +11.8   0          62        42.8%  2,346
        R5's routed database;                                                corner-
@@ -70,6 +70,16 @@ T7     top from T6's routed        -36.0       -301      +4.2    0          T6's
        database around E3's        flow, func                               wiring
        views; no swap; sign-off
        not run
+T8     top on R5's views, T6's     +13.5 at    0         +14.7   0          73        n/a    not
+       tree: capture registers     global                                   router           measured
+       clocked later, 35 ps more   route                                    markers
+       margin, long nets wide;                                              after 7
+       detailed route not ended                                             passes
+R6     partition, routed from      +65.7       0         +10.6   0          0 router  42.6%  2,325
+       R5's tree, scan inputs                                               markers,
+       repaired against a budget                                            DRC 0
+       20 ps tighter still;
+       sign-off PASS (in a clone)
 =====  ==========================  ==========  ========  ======  =========  ========  =====  ===============
 
 Function runs
@@ -141,6 +151,16 @@ X5     ``make flat-timing-eco`` on E3 and T7        as X4: unit setup -35.3 ps (
                                                     over its hold share by up to
                                                     11.0 ps (FF)
 S5     ``make scan-shift-hru_eco`` on T7            40 chains shift with no wrong bit
+X6     ``make flat-timing`` on R6 inside T6         func and shift pass at FF, shift
+                                                    at SS; func at SS fails on T6's
+                                                    ``trk_ready`` (-35.3 ps); worst
+                                                    scan input's partition side
+                                                    +12.4 ps (FF)
+V1     ``make views`` in a clone holding R5, T6,    all four hand-offs written
+       E3 and T7                                    (GDS, LEF, Liberty at SS, TT
+                                                    and FF, netlists, SPEF, SDC of
+                                                    both modes, pin orders,
+                                                    partition budgets) in 12 minutes
 =====  ===========================================  =================================
 
 Records
@@ -158,6 +178,8 @@ Records
 * Closure of both levels (runs R3 and T5)
 * Boundary budgets, second attempt (runs R4, R5 and T6)
 * Hit cap on the routed partition (runs E2, E3, T7, X5 and S5)
+* The last two misses: ``trk_ready`` and the scan inputs' hold share (runs
+  T8, R6 and X6)
 
 The pictures in ``images/`` are drawn by ``make pictures``: the placed
 ones (``scripts/layout_picture.tcl``) from the stitched databases of runs

@@ -24,6 +24,15 @@ wrongly between the levels. The top around the changed partition (run T7)
 inherits T6's setup miss and was not signed off, and release 1.0 has not
 been made: the build is not signed off.
 
+Fixes for both remaining misses are committed but not yet built together.
+The top's clock balance and repair now clock `trk_ready`'s capture
+registers later within the port-register limit and repair them with
+35 ps more margin (commit f2ffe79: +13.5 ps at global route on T6's tree,
+against -0.8 ps), and its long nets keep double spacing (commit 1cd28aa,
+not yet routed). The partition repairs its scan inputs' hold against a
+tighter budget (commit 4c25228): that partition (run R6) signs off, and
+inside T6 it keeps every scan input's hold share (run X6).
+
 ## Targets and results
 
 Figures come from the runs named in the last column. The partition figures
@@ -31,17 +40,17 @@ of R5 come from commit 567a50b and those of E3 from commit ff023cb. The top
 figures of T6 come from the flow as committed in 567a50b with the fixes of
 f92e266 and 9ad0d79 (see `runs/boundary_budgets.rst`), and those of T5 from
 9292c28 with the routed change of 2f8a12e (see `runs/hru_closure.rst`).
-T6's sign-off run had not finished its DRC windows when the build was left,
-so its figures come from the checks that had ended and from the project's
-own scripts. The run table and a record of
-each run are in `runs/`.
+T6's sign-off run ends SIGNOFF FAIL on the setup slack alone (the record
+check fails on the same figure); its other figures come from that run and
+from the project's own scripts. R6 and X6 come from commit 4c25228. The run
+table and a record of each run are in `runs/`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, partition, routed and extracted | 1.111 ns at SS, 0.63 V, 100 C | setup +68.6 ps (SS), hold +11.0 ps (FF) | R5 |
+| Core clock, partition, routed and extracted | 1.111 ns at SS, 0.63 V, 100 C | setup +68.6 ps (SS), hold +11.0 ps (FF); with the scan inputs' tighter repair +65.7 ps and +10.6 ps | R5, R6 |
 | Core clock, partition with the hit cap | 1.111 ns at SS | setup +40.5 ps (SS), hold +11.6 ps (FF) | E3 |
 | Core clock, top, routed and extracted | 1.111 ns at SS | setup -35.2 ps (SS), hold +4.8 ps (FF) on R5's views: not met; setup +11.1 ps, hold +6.9 ps on R3's views | T6, T5 |
-| Flat timing of the unit, both modes, SS and FF | no violation, each side within its share | whole unit: setup -35.3 ps (SS, T6's `trk_ready`), hold +4.7 ps (FF); every spine side within its share; partition side of `scan_in[2]` and `[3]` over its hold share by up to 9.9 ps (FF) | X4 |
+| Flat timing of the unit, both modes, SS and FF | no violation, each side within its share | whole unit: setup -35.3 ps (SS, T6's `trk_ready`), hold +4.7 ps (FF); every spine side within its share; partition side of `scan_in[2]` and `[3]` over its hold share by up to 9.9 ps (FF) with R5, +12.4 ps at worst with R6 | X4, X6 |
 | Hit cap change, cells added or resized | at most 2% of the partition (320 of 16,008) | 274 added, 0 resized | E3 |
 | Sustained workload, four active walkers | at least 6 hits a cycle | 6.307 | B2 |
 | Road latency, no contention | at most 13 cycles | 10 | B2 |
@@ -51,12 +60,12 @@ each run are in `runs/`.
 | Coverage | 90% of lines and branches | top 99.7% and 99.7% (T5, and passed on T6), partition 100% and 100% | T5, T6, R5 |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; partition 28 of 30, 20 of 20; with the hit cap 29 of 30, 19 of 20 | T6, R5, E3 |
 | Static IR drop | 0.5% partition, 1.5% top | partition 0.40%, top 1.32% | R5, T6 |
-| Clock slew at TT | at most 60 ps | partition 57.9 ps, with the hit cap 58.7 ps, top 35.3 ps (T5; T6 passes sign-off's clocks check) | R5, E3, T5, T6 |
+| Clock slew at TT | at most 60 ps | partition 57.9 ps, with the hit cap 58.7 ps, top 28.0 ps | R5, E3, T6 |
 | Port registers off their mean clock arrival | at most 30 ps (own), 55.6 ps (sign-off) | partition 23.2 ps, top 29.4 ps (`make hru-clocks`) | R5, T6 |
 | Hold buffers | none planned | partition 1,100, top 1,036 (port 471, scan 419, functional 146) | R5, T6 |
-| Routing, DRC and LVS | clean | partition and partition with the hit cap: no router marker, DRC 0, LVS pass; top: no router marker and LVS pass (T6), DRC 0 (T5; T6's DRC not finished) | R5, E3, T6, T5 |
+| Routing, DRC and LVS | clean | partition and partition with the hit cap: no router marker, DRC 0, LVS pass; top: no router marker, DRC 0, LVS pass | R5, E3, T6 |
 | Scan shift, every chain | no wrong bit | R5's and E3's 4 chains and T6's 40 chains shift | S3, S4 |
-| Power on the workload | none set | partition 35.4 mW, with the hit cap 35.3 mW, top 293.8 mW (T5) | R5, E3, T5 |
+| Power on the workload | none set | partition 35.4 mW, with the hit cap 35.3 mW, top 293.6 mW | R5, E3, T6 |
 
 The unit's size is set out in the specification (Floorplan, Size): the
 partition is 63% of its planned size after synthesis with the walker count
@@ -80,19 +89,25 @@ Open, each with its figure in `signoff/pending` where a check measures it:
 * The top's setup on `trk_ready` (run T6): -35.2 ps at SS in `func`, 54
   endpoints, all from that input into the lanes' port registers through
   one AOI21 and a buffer chain across the spine. Repair at global route
-  stopped at -0.4 ps, and routing lost 35 ps more. The fix needs the top
-  rebuilt from placement, which takes about five hours and was not started.
+  stopped at -0.4 ps, and routing lost 35 ps more. The second attempt
+  (commit f2ffe79) reaches +13.5 ps at global route; routed with its long
+  nets at double width (run T8), the router stalled on the kit's rule that
+  every shape be a rectangle, so commit 1cd28aa keeps them at default width
+  with double spacing. That top has not been routed.
 * Flat timing of R5 and T6 (run X4). The revised budgets hold on the spine
   side (541.0 ps at most of 650 ps), and the whole unit meets hold, but the
   partition side of `scan_in[2]` and `scan_in[3]` of every copy takes up to
   9.9 ps more hold at FF than its -30 ps budget gives it, and the whole
-  unit misses setup on T6's `trk_ready` path.
+  unit misses setup on T6's `trk_ready` path. The partition of commit
+  4c25228 (run R6) keeps those shares inside T6 (run X6); the top on its
+  views has not been built.
 * The top with the changed partition (run T7). It is built from T6's
   routed database and inherits its setup miss (-36.0 ps at SS in the
   flow's `func` view), so its sign-off (`signoff/hru_eco.toml`) was not
   run. Its flat timing (run X5) fails as X4 does, and its scan chains
   shift (run S5).
-* The hand-off views of both builds (`make views`) were not built.
+* The hand-off views: `make views` writes all four hand-offs (run V1, in a
+  clone holding R5, T6, E3 and T7), but not yet from signed-off builds.
 * The partition's utilization is 42.6% against 50%, because the RTL is
   smaller than the plan's estimate and the 84 um table macro sets the
   outline.
@@ -159,9 +174,10 @@ You need these tools on the machine:
 
 The top's detailed routing runs at 12 threads and every other stage at 4
 or 8, and each stage repeats exactly only at its own thread count. The
-frozen build alone took about three hours on 15 cores, and the top's
-detailed routing needs about 26 GB of memory, so run nothing large beside
-it. A full `make signoff` with the change has not been timed.
+top's detailed routing took 2 hours 51 minutes in run T6 and needs about
+26 GB of memory. `make signoff` runs its steps in four phases, side by
+side within each, with a log and an exit status for each step under
+`build/release`; a full run has not been timed.
 
 Results go to `build/`, which is not kept. The documents are in `doc/`: the
 specification, the interface description, the integration notes, the
