@@ -431,7 +431,7 @@ that covers it. Bench runs are named by their plusargs (see Test plan).
        yet routed with the committed rule.
      - Global route of the fix on T6's tree: +13.5 ps, ``trk_ready``
        +14.2 ps (attempt G3, against -0.8 ps). Run T8 routed it with the
-       wide nets and stalled on the kit's rectangle rule (see
+       wide nets, stalled on the kit's rectangle rule and was stopped (see
        ``signoff/pending``)
    * - 39
      - The partition's scan inputs take more hold than their share

@@ -74,7 +74,7 @@ T8     top on R5's views, T6's     +13.5 at    0         +14.7   0          73  
        tree: capture registers     global                                   router           measured
        clocked later, 35 ps more   route                                    markers
        margin, long nets wide;                                              after 7
-       detailed route not ended                                             passes
+       detailed route stopped                                               passes
 R6     partition, routed from      +65.7       0         +10.6   0          0 router  42.6%  2,325
        R5's tree, scan inputs                                               markers,
        repaired against a budget                                            DRC 0

@@ -117,7 +117,9 @@ Of the 88 after the sixth pass, 80 break the kit's rule that every shape
 on M2 to M7 be a rectangle, all on the wide nets' corners and via ends
 (``u_merge/net3713``, ``net3502`` of lane 4, ``net6247`` and others); the
 rest are 5 spacing markers and 3 shorts. From the seventh pass on, the
-router worked one tile at a time on a single thread.
+router worked one tile at a time on a single thread. It was stopped by hand
+at 04:10, 3 hours 9 minutes in, after 30 minutes on one tile of its eighth
+pass with 73 markers left, so T8 has no routed database and no timing.
 
 Commit 1cd28aa therefore keeps the default width on those nets and only
 doubles their spacing, which cuts their coupling, three quarters of the long
