@@ -187,5 +187,25 @@ against 18 in X4)::
 
 The scan shift simulation of T7 (run S5, ``make scan-shift-hru_eco``)
 shifts all 40 chains with no wrong bit. The hand-off views of either build
-(``make views``) were not built.
+(``make views``) were not built in that build; run V1 later wrote them from
+R5, T6, E3 and T7 in a clone.
 
+
+Hand-off views (run V1)
+-----------------------
+
+``make views`` ran for the first time in a clone of commit 4c25228 whose
+``build/`` held copies of R5, T6, E3 and T7, touched so that make took them
+as up to date. It wrote the four hand-offs under ``build/handoff`` in
+12 minutes: for each level and build the GDS, netlist, SPEF, LEF abstract,
+Liberty at SS, TT and FF, the resolved SDC of both modes and the pin order,
+and for the partition its 288 port budgets::
+
+    handoff: wrote 288 port budgets to build/handoff/hru_layer/budgets.csv
+    handoff: wrote 288 port budgets to build/handoff/eco/hru_layer/budgets.csv
+
+Each corner's view is written in a session of its own, and the top's views
+differ as they should: ``trk_valid``'s clock-to-output starts at 353.3 ps
+in the SS view and 229.9 ps in the FF view, and the SS view gives the clock
+an insertion delay of 594.0 ps. None of these builds is signed off, so
+these views are a trial of the rule, not a hand-off.

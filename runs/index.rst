@@ -177,7 +177,8 @@ Records
 * Scan shift simulation (run S1)
 * Closure of both levels (runs R3 and T5)
 * Boundary budgets, second attempt (runs R4, R5 and T6)
-* Hit cap on the routed partition (runs E2, E3, T7, X5 and S5)
+* Hit cap on the routed partition, and the hand-off views (runs E2, E3, T7,
+  X5, S5 and V1)
 * The last two misses: ``trk_ready`` and the scan inputs' hold share (runs
   T8, R6 and X6)
 
