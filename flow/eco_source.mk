@@ -10,10 +10,12 @@ eco-source: $(ECO_SOURCE)/design.json
 
 # Track the patches by content and by name, so that an edit, a new bench patch or a removed one rebuilds the copy
 # even when a file's time stamp does not move.
+# The release's steps run side by side and each one runs this rule, so the scratch file carries the shell's
+# process number.
 build/eco/patches.sum: FORCE
 	mkdir -p build/eco
-	sha256sum $(ECO_PATCHES) /dev/null > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	sha256sum $(ECO_PATCHES) /dev/null > $@.new.$$$$
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 
 # Copy the frozen sources, patch the copy and point its design files at it. The copy is built beside the old one
 # and moved into place last, so that a patch that fails leaves no copy that make would take as up to date.

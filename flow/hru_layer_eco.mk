@@ -58,10 +58,12 @@ $(HRU_LAYER_ECO_BUILD)/1_synth.v: $(HRU_LAYER_ECO_SOURCE)/design.json $(HRU_LAYE
 # Track the frozen partition by content
 # Its files are copied in from another build and keep that build's time stamps, which may be older than the
 # change's own files. They must exist first, because the release builds the change beside the frozen partition.
+# The release's steps run side by side and each one runs this rule, so the scratch file carries the shell's
+# process number.
 $(HRU_LAYER_ECO_BUILD)/frozen.sum: FORCE | $(HRU_LAYER_BUILD)/6_final.odb $(HRU_LAYER_BUILD)/6_views.done
 	mkdir -p $(HRU_LAYER_ECO_BUILD)
-	sha256sum $(HRU_LAYER_ECO_FROZEN) > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	sha256sum $(HRU_LAYER_ECO_FROZEN) > $@.new.$$$$
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 
 # Copy the frozen database and its extraction
 $(HRU_LAYER_ECO_BUILD)/5_0_frozen.odb $(HRU_LAYER_ECO_BUILD)/5_0_frozen.spef &: $(HRU_LAYER_ECO_BUILD)/frozen.sum

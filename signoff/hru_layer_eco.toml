@@ -72,10 +72,10 @@ except = ["g_walker[*].u_walker._267_", "g_walker[*].u_walker._278_", "g_walker[
           "u_cfg._458_", "u_cfg._459_", "u_cfg._460_", "u_cfg._461_", "u_cfg._462_", "u_cfg._463_", "u_cfg._464_",
           "u_cfg._465_", "u_cfg._467_", "u_cfg._468_", "u_cfg._469_", "u_cfg._470_", "u_cfg._471_", "u_cfg._473_",
           "u_cfg._475_", "u_cfg._476_", "u_cfg._477_", "u_cfg._478_", "u_cfg._479_", "u_cfg._481_", "u_cfg._483_",
-          "u_cfg._484_", "u_cfg._485_", "u_cfg._486_", "u_cfg._487_", "u_cfg._489_", "u_cfg.hold3380"]
+          "u_cfg._484_", "u_cfg._485_", "u_cfg._486_", "u_cfg._487_", "u_cfg._489_", "u_cfg.hold3386"]
 reason = "the hit cap is taken as an ECO on the signed-off partition, whose abstract the top reuses; the patch removes the gates that nothing reads any more"
 
-# At most 2% of the frozen partition's 16,008 cells may be added or resized
+# At most 2% of the frozen partition's 16,009 cells may be added or resized
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_resized"
