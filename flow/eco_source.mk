@@ -14,8 +14,8 @@ eco-source: $(ECO_SOURCE)/design.json
 # process number.
 build/eco/patches.sum: FORCE
 	mkdir -p build/eco
-	sha256sum $(ECO_PATCHES) /dev/null > $@.new.$$$$
-	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
+	new=$@.new.$$$$; sha256sum $(ECO_PATCHES) /dev/null > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; fi
 
 # Copy the frozen sources, patch the copy and point its design files at it. The copy is built beside the old one
 # and moved into place last, so that a patch that fails leaves no copy that make would take as up to date.

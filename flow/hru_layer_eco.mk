@@ -62,8 +62,8 @@ $(HRU_LAYER_ECO_BUILD)/1_synth.v: $(HRU_LAYER_ECO_SOURCE)/design.json $(HRU_LAYE
 # process number.
 $(HRU_LAYER_ECO_BUILD)/frozen.sum: FORCE | $(HRU_LAYER_BUILD)/6_final.odb $(HRU_LAYER_BUILD)/6_views.done
 	mkdir -p $(HRU_LAYER_ECO_BUILD)
-	sha256sum $(HRU_LAYER_ECO_FROZEN) > $@.new.$$$$
-	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
+	new=$@.new.$$$$; sha256sum $(HRU_LAYER_ECO_FROZEN) > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; fi
 
 # Copy the frozen database and its extraction
 $(HRU_LAYER_ECO_BUILD)/5_0_frozen.odb $(HRU_LAYER_ECO_BUILD)/5_0_frozen.spef &: $(HRU_LAYER_ECO_BUILD)/frozen.sum

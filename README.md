@@ -33,6 +33,21 @@ not yet routed). The partition repairs its scan inputs' hold against a
 tighter budget (commit 4c25228): that partition (run R6) signs off, and
 inside T6 it keeps every scan input's hold share (run X6).
 
+Release run (commit 934328b, `make signoff` in a clean clone, resumed once
+after a stop): 12 of its 17 steps pass, among them the partition's sign-off
+(SIGNOFF PASS, setup +65.7 ps SS, hold +10.6 ps FF), both levels' scan
+shift, flat timing of both builds (0 of 8 sessions fail each; whole unit
+setup +45.3 ps SS, hold +3.8 ps), `make hru-clocks` and `make views`. The
+top now meets setup on `trk_ready`: its sign-off reads setup +45.4 ps SS and
+hold +4.0 ps, and fails only because the pending row `hru:slack` had no
+miss left and the recorded figures were T5's. The changed partition's
+sign-off failed on `[frozen]`, which named R5's removed hold buffer
+(`hold3380`, `hold3386` in this build). The top around the changed
+partition was not signed off, because two steps wrote one scratch file at
+once. Commit fb333b3 and the next fix these three causes; the top's sign-off
+with `--record` and the changed top's sign-off have not been run again, so
+the build is still not signed off and release 1.0 has not been made.
+
 ## Targets and results
 
 Figures come from the runs named in the last column. The partition figures
