@@ -427,12 +427,12 @@ that covers it. Bench runs are named by their plusargs (see Test plan).
        more, while the interface's port registers stay within 25 ps of the
        clock's mean. Repair at global route gives those registers the
        35 ps, detailed routing starts only with setup met, and the long
-       nets of the input's cone keep double spacing. Open: the fix is not
-       yet routed with the committed rule.
+       nets of the input's cone keep double spacing.
      - Global route of the fix on T6's tree: +13.5 ps, ``trk_ready``
        +14.2 ps (attempt G3, against -0.8 ps). Run T8 routed it with the
-       wide nets, stalled on the kit's rectangle rule and was stopped (see
-       ``signoff/pending``)
+       wide nets, stalled on the kit's rectangle rule and was stopped.
+       Release run U1 routed it with double spacing: the top's sign-off
+       reads setup +45.4 ps at SS, and flat timing passes
    * - 39
      - The partition's scan inputs take more hold than their share
      - medium
@@ -445,4 +445,5 @@ that covers it. Bench runs are named by their plusargs (see Test plan).
        against 20 ps on the other inputs.
      - Partition sign-off of run R6 (PASS, in a clone) and flat timing of
        R6 inside T6 (run X6: worst scan input's partition side +12.4 ps,
-       func and shift pass at FF)
+       func and shift pass at FF). Flat timing of release run U1, with
+       the same partition, keeps every share (0 of 8 sessions fail)

@@ -163,6 +163,21 @@ V1     ``make views`` in a clone holding R5, T6,    all four hand-offs written
                                                     partition budgets) in 12 minutes
 =====  ===========================================  =================================
 
+Release runs
+------------
+
+=====  ===========================================  =================================
+Run    Command                                      Result
+=====  ===========================================  =================================
+U1     ``make signoff`` on a clean clone of         12 of 17 steps pass; partition
+       commit 934328b, resumed once                 SIGNOFF PASS; top setup +45.4 ps
+                                                    SS, hold +4.0 ps FF, fails on a
+                                                    stale pending row and the
+                                                    record; the change's steps fail
+                                                    on a stale ``[frozen]`` name and
+                                                    a scratch-file race
+=====  ===========================================  =================================
+
 Records
 -------
 
@@ -181,6 +196,7 @@ Records
   X5, S5 and V1)
 * The last two misses: ``trk_ready`` and the scan inputs' hold share (runs
   T8, R6 and X6)
+* Release runs (U1)
 
 The pictures in ``images/`` are drawn by ``make pictures``: the placed
 ones (``scripts/layout_picture.tcl``) from the stitched databases of runs
