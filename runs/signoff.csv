@@ -9,11 +9,11 @@ hru,core_area_um2,164410
 hru,die_area_um2,165288
 hru,excepted_endpoints,1074
 hru,exceptions,15
-hru,hold_slack_ns,0.006905
+hru,hold_slack_ns,0.004005
 hru,max_delays_ns,11.111
 hru,period_ns,1.111
 hru,power_mw,293.806
-hru,setup_slack_ns,0.011057
+hru,setup_slack_ns,0.045427
 hru,synth_cells,27197
 hru,timed_endpoints,32048
 hru,wire_length_um,346347
