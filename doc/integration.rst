@@ -70,23 +70,22 @@ Ports               Clock   Budget     Meaning
 ==================  ======  =========  ======================================
 
 The unit's insertion delay, from its clock pin to the mean of its
-registers, was measured on the extracted layout of run T6 (``make
-hru-clocks``), the top built on run R5's partition. Every interface's
-budget counts from this mean, so the chip's tree can treat it as one sink
-of this delay on each clock.
+registers, was measured on the extracted layout of release run U2 (``make
+hru-clocks``). Every interface's budget counts from this mean, so the
+chip's tree can treat it as one sink of this delay on each clock.
 
 =======  ======  ==========  ==========
 Clock    Ports   SS (ps)     FF (ps)
 =======  ======  ==========  ==========
-clk      all     558.2       341.6
-pclk     all     89.5        53.6
+clk      all     566.5       345.8
+pclk     all     90.1        53.6
 =======  ======  ==========  ==========
 
-In run T6 every interface's port registers lie within 30 ps of the mean
-(29.4 ps at worst, the hit links at SS), and the spine's registers span
-535.1 to 591.7 ps at SS. Run T6 is routed but not signed off: it misses
-setup by 35.2 ps at SS on ``trk_ready`` (see the README). Run T4, the last
-layout measured before it, gave 550.1 and 333.3 ps on ``clk``.
+In run U2 every interface's port registers lie within 30 ps of the mean
+(26.5 ps at worst, the fitter's ``trk_ready`` registers at SS), and the
+spine's registers span 540.0 to 596.5 ps at SS. Run T6, the last layout
+measured before the fix of ``trk_ready``, gave 558.2 and 341.6 ps on
+``clk``.
 
 The project budgets the other top ports itself, from the same mean arrival:
 

@@ -199,6 +199,6 @@ Records
 * Release runs (U1)
 
 The pictures in ``images/`` are drawn by ``make pictures``: the placed
-ones (``scripts/layout_picture.tcl``) from the stitched databases of runs
-R5 and T6, and the routed ones (``scripts/gds_picture.py``) from the GDS of
-runs R5 and T6.
+ones (``scripts/layout_picture.tcl``) from the stitched databases of
+release run U2, and the routed ones (``scripts/gds_picture.py``) from its
+GDS.
