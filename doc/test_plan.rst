@@ -486,6 +486,13 @@ spine's use of those ports hides.
        scrub write, so the queue never fills that far. A bench of
        ``hru_layer`` on its own could send more requests than slots.
 
+The table macro's model starts with a scrambled word at every address, as
+an SRAM holds garbage at power-up. With an empty model, the ECO build's
+draw at the partition kept a mutant that leaves the second table out of
+initialization (``!initialized`` stuck at 0 in its enable), because an
+empty word reads as a live, empty list. With the scrambled start the bench
+catches it (run M3).
+
 In the ECO build, the mutant check's own draw leaves the two survivors at
 the top listed above. Draws 2 to 5 (``--seed``) were also run on the ECO
 build. They caught every mutant in the cap register, the hop counter and

@@ -11,6 +11,14 @@ module fakeram_256x128 (
 
   logic [127:0] memory [0:255];
 
+  // Start with a scrambled word at each address, as an SRAM holds garbage at power-up, so that a missed
+  // initialization write shows
+  initial begin
+    for (int word = 0; word < 256; word++)
+      for (int lane = 0; lane < 4; lane++)
+        memory[word][lane*32 +: 32] = 32'(word * 32'h9e37_79b1 + lane * 32'h85eb_ca6b);
+  end
+
   // Read the old word, then write; a cycle without ce_in leaves no data
   always_ff @(posedge clk) begin
     if (ce_in) begin
