@@ -156,6 +156,11 @@ X6     ``make flat-timing`` on R6 inside T6         func and shift pass at FF, s
                                                     ``trk_ready`` (-35.3 ps); worst
                                                     scan input's partition side
                                                     +12.4 ps (FF)
+M3     bench, coverage and mutants of all three     ECO partition 29 of 30 and 20 of
+       RTL configurations after the table model     20 (the missed initialization of
+       starts with garbage                          the second table is caught);
+                                                    partition 28 of 30 and 20 of 20;
+                                                    top 29 of 30 and 19 of 20
 V1     ``make views`` in a clone holding R5, T6,    all four hand-offs written
        E3 and T7                                    (GDS, LEF, Liberty at SS, TT
                                                     and FF, netlists, SPEF, SDC of
@@ -176,6 +181,13 @@ U1     ``make signoff`` on a clean clone of         12 of 17 steps pass; partiti
                                                     record; the change's steps fail
                                                     on a stale ``[frozen]`` name and
                                                     a scratch-file race
+U2     ``make signoff`` on a clean clone of         15 of 17 steps pass; partition
+       commit 2d56758                               and changed partition SIGNOFF
+                                                    PASS; both tops fail on stale or
+                                                    missing records, the top also
+                                                    on a command error in
+                                                    ``mutants``; both tops SIGNOFF
+                                                    PASS at 7399b69 on its build
 =====  ===========================================  =================================
 
 Records
@@ -196,7 +208,7 @@ Records
   X5, S5 and V1)
 * The last two misses: ``trk_ready`` and the scan inputs' hold share (runs
   T8, R6 and X6)
-* Release runs (U1)
+* Release runs (U1 and U2)
 
 The pictures in ``images/`` are drawn by ``make pictures``: the placed
 ones (``scripts/layout_picture.tcl``) from the stitched databases of

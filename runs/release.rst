@@ -14,38 +14,38 @@ The run was stopped once in the top's detailed route and resumed with
 ``make signoff`` in the same clone, so its stages after the top's global
 route were built in the second start. Twelve of its seventeen steps passed.
 
-==========================  ========  ===========================================
-Step                        Result    Figures and cause
-==========================  ========  ===========================================
-``levels``                  pass      partition SIGNOFF PASS: setup +65.7 ps SS,
-                                      hold +10.6 ps FF, power 35.45 mW
-``hru-signoff``             FAIL      setup +45.4 ps SS, hold +4.0 ps FF, DRC
-                                      passes; fails on the pending row
-                                      ``hru:slack`` with no miss under it, and
-                                      on ``record`` against T5's setup figure
-``hru_layer_eco-signoff``   FAIL      setup +40.6 ps, hold +12.3 ps, 274 cells
-                                      added; ``[frozen]`` names R5's removed
-                                      hold buffer ``hold3380``, which is
-                                      ``hold3386`` in this build
-``hru_eco-layout``          FAIL      two steps wrote one scratch file of the
-                                      frozen-content stamp at once
-``hru_eco-signoff``         FAIL      no layout (as above)
-``scan-shift-hru_eco``      FAIL      no layout; passed when run again alone
-                                      after ``hru_eco-clocks`` had built it
-                                      (40 chains)
-``final-checks``            pass
-``hru-clocks``              pass      every interface within 30 ps; worst
-                                      ``trk_ready`` register -26.5 ps off the
-                                      mean (SS)
-``hru_eco-clocks``          pass      every interface within 30 ps
-``flat-timing``             pass      0 of 8 sessions fail
-``flat-timing-eco``         pass      0 of 8 sessions fail
-``scan-shift-hru_layer``,   pass      every chain shifts with no wrong bit
+==============================  ========  ===========================================
+Step                            Result    Figures and cause
+==============================  ========  ===========================================
+``levels``                      pass      partition SIGNOFF PASS: setup +65.7 ps SS,
+                                          hold +10.6 ps FF, power 35.45 mW
+``hru-signoff``                 FAIL      setup +45.4 ps SS, hold +4.0 ps FF, DRC
+                                          passes; fails on the pending row
+                                          ``hru:slack`` with no miss under it, and
+                                          on ``record`` against T5's setup figure
+``hru_layer_eco-signoff``       FAIL      setup +40.6 ps, hold +12.3 ps, 274 cells
+                                          added; ``[frozen]`` names R5's removed
+                                          hold buffer ``hold3380``, which is
+                                          ``hold3386`` in this build
+``hru_eco-layout``              FAIL      two steps wrote one scratch file of the
+                                          frozen-content stamp at once
+``hru_eco-signoff``             FAIL      no layout (as above)
+``scan-shift-hru_eco``          FAIL      no layout; passed when run again alone
+                                          after ``hru_eco-clocks`` had built it
+                                          (40 chains)
+``final-checks``                pass
+``hru-clocks``                  pass      every interface within 30 ps; worst
+                                          ``trk_ready`` register -26.5 ps off the
+                                          mean (SS)
+``hru_eco-clocks``              pass      every interface within 30 ps
+``flat-timing``                 pass      0 of 8 sessions fail
+``flat-timing-eco``             pass      0 of 8 sessions fail
+``scan-shift-hru_layer``,       pass      every chain shifts with no wrong bit
 ``scan-shift-hru``,
 ``scan-shift-hru_layer_eco``
-``fourstate``, ``proofs``   pass
-``views``                   pass      four hand-offs under ``build/handoff``
-==========================  ========  ===========================================
+``fourstate``, ``proofs``       pass
+``views``                       pass      four hand-offs under ``build/handoff``
+==============================  ========  ===========================================
 
 The top's detailed route at 12 threads took 2 hours 21 minutes and ended
 with no marker. The routed change found nothing to swap. The flow's final
@@ -82,3 +82,119 @@ pending rows ``hru:slack`` and ``hru_flat_timing`` were removed, the
 file named after its process in one shell line. The top's sign-off was not
 run again with ``--record`` on this build, because the build was lost with
 the machine before that run.
+
+Run U2 (commit 2d56758)
+-----------------------
+
+The run started in a clean clone with an empty build folder and ran
+without a stop. The first phase (both levels and the hit cap's change to
+GDS, and the partition's sign-off) took 1 hour 54 minutes, of which the
+top's detailed route at 12 threads took 55 minutes and ended with no
+marker. Fifteen of its seventeen steps passed.
+
+==============================  ========  ===========================================
+Step                            Result    Figures and cause
+==============================  ========  ===========================================
+``levels``                      pass      partition SIGNOFF PASS: setup +65.7 ps SS,
+                                          hold +10.6 ps FF, power 35.45 mW
+``hru-signoff``                 FAIL      setup +45.4 ps SS, hold +4.0 ps FF, DRC
+                                          and LVS pass; fails on ``mutants`` (the
+                                          command could not start one bench run)
+                                          and on ``record`` against T5's setup
+``hru_layer_eco-signoff``       pass      SIGNOFF PASS: setup +40.6 ps, hold
+                                          +12.3 ps, 274 cells added
+``hru_eco-layout``              pass      no swap in the routed change
+``hru_eco-signoff``             FAIL      setup +45.4 ps SS, hold +4.0 ps FF; every
+                                          check passes but ``record``, because
+                                          ``runs/signoff.csv`` had no row for the
+                                          changed top
+``final-checks``                pass      SLVT 0.3% partition, 2.2% top
+``hru-clocks``                  pass      every interface within 30 ps; worst
+                                          ``road_ready`` register +27.1 ps off the
+                                          mean (SS)
+``hru_eco-clocks``              pass      every interface within 30 ps
+``flat-timing``                 pass      0 of 8 sessions fail
+``flat-timing-eco``             pass      0 of 8 sessions fail
+``scan-shift-hru_layer``,       pass      every chain shifts with no wrong bit
+``scan-shift-hru``,
+``scan-shift-hru_layer_eco``,
+``scan-shift-hru_eco``
+``fourstate``, ``proofs``       pass
+``views``                       pass      four hand-offs under ``build/handoff``
+==============================  ========  ===========================================
+
+The top's sign-off step printed:
+
+.. code-block:: text
+
+   ERROR mutants      0 of 1 items passed, 352 s
+           error run: the bench did not start: prlimit: failed to execute
+           .../signoff/hru.full/mutants/bench0/test=core_reset.sh: Text file busy
+   SIGNOFF FAIL hru (not signed off): 28 passed; failed: mutants, record;
+           not applicable: frozen, antenna, rebuilt, faults
+
+The changed top's sign-off step printed:
+
+.. code-block:: text
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for hru_eco: run once with
+           --record, and commit it
+   SIGNOFF FAIL hru_eco (not signed off): 30 passed; failed: record;
+           not applicable: antenna, rebuilt, faults
+
+The first error of the top's step is the command's own. It wrote the bench script and could
+not execute it, because the file was still open for writing, while the
+changed partition's sign-off and five other steps ran beside it. The
+mutants of the same RTL passed in run U1, and the changed top's mutants
+passed in this run. The other two errors are a stale and a missing record.
+The build repeats U1 exactly where both ran the same stages: the
+partition's slack, the top's slack (+45.427 ps and +4.005 ps) and the flat
+timing figures are equal.
+
+After the run, these sign-off runs were made on its build, from a second
+clone whose build folder is a link to U2's:
+
+* ``signoff run signoff/hru.toml --record --only slack`` wrote the top's
+  setup and hold slack (commit 1eec4b9).
+* ``signoff run signoff/hru_eco.toml --record`` ended in SIGNOFF PASS and
+  wrote the changed top's first record (commit 7399b69).
+* ``signoff run signoff/hru.toml`` at commit 1eec4b9 ended in SIGNOFF FAIL
+  on ``routing`` alone, because the kernel killed one of its OpenROAD runs
+  for lack of memory while three top-level sign-off runs ran side by side.
+  Its ``mutants`` and ``record`` passed.
+* ``signoff run signoff/hru.toml`` at commit 7399b69, run alone, ended in
+  SIGNOFF PASS (30 passed, ``record`` among them).
+* ``signoff run signoff/hru_eco.toml`` at commit 7399b69 ended in SIGNOFF
+  PASS (31 passed, ``record`` among them).
+
+Every level has so passed the sign-off command on U2's databases: the
+partition and the changed partition within the run, both tops in the runs
+after it. That is not the single clean run that signs the design off.
+
+The changed top reads setup +45.4 ps SS, hold +4.0 ps FF and 292.7 mW. The
+hold buffers counted by ``scripts/hold_buffers.tcl`` on U2's databases are
+1,107 in the partition and 1,092 in the top (455 on port paths, 491 on scan
+hops, 146 functional).
+
+Flat timing of the frozen build, ``func`` at SS, as the script printed it:
+
+.. code-block:: text
+
+   Unconstrained endpoints: 0
+   Whole unit: setup WNS 45.3 ps, TNS 0.0 ps
+   Whole unit: hold WNS 3.8 ps, TNS 0.0 ps
+   Boundary setup: WNS 192.4 ps, TNS 0.0 ps over 1176 endpoints
+   Boundary hold: WNS 162.6 ps, TNS 0.0 ps over 1176 endpoints
+   Least margin in setup: 69.2 ps
+   Least margin in hold: 55.5 ps
+   Least margin out setup: 215.6 ps
+   Least margin out hold: 5.4 ps
+   RESULT func_SS PASS
+
+With the hit cap, flat timing reads the same whole-unit setup and hold at
+SS (+45.3 ps and +3.8 ps), and +210.6 ps and +8.2 ps at FF against the
+frozen build's +208.9 ps and +6.4 ps.
+
+No step was left out. Release 1.0 needs one run in which every step
+passes, and U2 is not that run.
