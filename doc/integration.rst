@@ -132,23 +132,24 @@ Flat timing
 
 ``make flat-timing`` and ``make flat-timing-eco`` time the assembled unit
 flat in OpenSTA, both netlists with their extracted parasitics, in
-``func`` and ``shift`` at SS and FF. Neither build meets them yet:
+``func`` and ``shift`` at SS and FF. Both builds meet them in release run
+U2 (0 of 8 sessions fail in each):
 
 ==========================  =====================  =====================
-Figure                      Frozen build (X4)      With the hit cap (X5)
+Figure                      Frozen build           With the hit cap
 ==========================  =====================  =====================
-Whole unit, setup at SS     -35.3 ps (func)        -35.3 ps (func)
-Whole unit, hold at FF      +4.7 ps                +4.7 ps
-Boundary paths, setup, SS   +245.4 ps              +247.5 ps
-Boundary paths, hold, FF    +40.2 ps               +38.5 ps
+Whole unit, setup at SS     +45.3 ps (func)        +45.3 ps (func)
+Whole unit, hold at SS      +3.8 ps                +3.8 ps
+Whole unit, hold at FF      +6.4 ps                +8.2 ps
+Boundary paths, setup, SS   +192.4 ps              +195.5 ps
+Boundary paths, hold, FF    +64.0 ps               +60.7 ps
 Unconstrained endpoints     0                      0
 ==========================  =====================  =====================
 
-The setup miss is the top's own path from ``trk_ready``. Every boundary
-path meets timing, and the spine side of each lies within its share. At
-FF, though, the partition side of two or three scan inputs of each copy
-takes up to 9.9 ps (X4) or 11.0 ps (X5) more hold than its budget. Both
-items are open in the README.
+Every boundary path meets timing, and each side of it lies within its
+share. The smallest margin of a boundary path, its flat slack less the
+partition's own slack at the same register, is 5.4 ps, on a partition
+output's hold at SS in the frozen build.
 
 Scan
 ----
