@@ -161,6 +161,8 @@ M3     bench, coverage and mutants of all three     ECO partition 29 of 30 and 2
        starts with garbage                          the second table is caught);
                                                     partition 28 of 30 and 20 of 20;
                                                     top 29 of 30 and 19 of 20
+C6     ``.ci/run`` on a clean clone of commit       5 passed, 0 failed in 11 minutes
+       08fb03d, with an empty ``HOME``
 V1     ``make views`` in a clone holding R5, T6,    all four hand-offs written
        E3 and T7                                    (GDS, LEF, Liberty at SS, TT
                                                     and FF, netlists, SPEF, SDC of
