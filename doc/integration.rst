@@ -70,7 +70,7 @@ Ports               Clock   Budget     Meaning
 ==================  ======  =========  ======================================
 
 The unit's insertion delay, from its clock pin to the mean of its
-registers, was measured on the extracted layout of release run U2 (``make
+registers, was measured on the extracted layout of release run U3 (``make
 hru-clocks``). Every interface's budget counts from this mean, so the
 chip's tree can treat it as one sink of this delay on each clock.
 
@@ -81,8 +81,8 @@ clk      all     566.5       345.8
 pclk     all     90.1        53.6
 =======  ======  ==========  ==========
 
-In run U2 every interface's port registers lie within 30 ps of the mean
-(26.5 ps at worst, the fitter's ``trk_ready`` registers at SS), and the
+In run U3 every interface's port registers lie within 30 ps of the mean
+(27.1 ps at worst, on the pattern bank's road registers at SS), and the
 spine's registers span 540.0 to 596.5 ps at SS. Run T6, the last layout
 measured before the fix of ``trk_ready``, gave 558.2 and 341.6 ps on
 ``clk``.
@@ -133,7 +133,7 @@ Flat timing
 ``make flat-timing`` and ``make flat-timing-eco`` time the assembled unit
 flat in OpenSTA, both netlists with their extracted parasitics, in
 ``func`` and ``shift`` at SS and FF. Both builds meet them in release run
-U2 (0 of 8 sessions fail in each):
+U3 (0 of 8 sessions fail in each):
 
 ==========================  =====================  =====================
 Figure                      Frozen build           With the hit cap

@@ -190,6 +190,11 @@ U2     ``make signoff`` on a clean clone of         15 of 17 steps pass; partiti
                                                     on a command error in
                                                     ``mutants``; both tops SIGNOFF
                                                     PASS at 7399b69 on its build
+U3     ``make signoff`` on a clean clone of         17 of 17 steps pass in 2 hours
+       commit 67777bb                               37 minutes; all four levels
+                                                    SIGNOFF PASS; top setup
+                                                    +45.4 ps SS, hold +4.0 ps;
+                                                    signs the design off
 =====  ===========================================  =================================
 
 Records
@@ -210,9 +215,9 @@ Records
   X5, S5 and V1)
 * The last two misses: ``trk_ready`` and the scan inputs' hold share (runs
   T8, R6 and X6)
-* Release runs (U1 and U2)
+* Release runs (U1, U2 and U3)
 
 The pictures in ``images/`` are drawn by ``make pictures``: the placed
 ones (``scripts/layout_picture.tcl``) from the stitched databases of
 release run U2, and the routed ones (``scripts/gds_picture.py``) from its
-GDS.
+GDS. Drawn again from release run U3, they are the same pixel for pixel.

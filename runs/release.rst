@@ -196,5 +196,77 @@ With the hit cap, flat timing reads the same whole-unit setup and hold at
 SS (+45.3 ps and +3.8 ps), and +210.6 ps and +8.2 ps at FF against the
 frozen build's +208.9 ps and +6.4 ps.
 
-No step was left out. Release 1.0 needs one run in which every step
-passes, and U2 is not that run.
+No step was left out. U2 is not the single run in which every step
+passes.
+
+Run U3 (commit 67777bb)
+-----------------------
+
+The run started in a clean clone with an empty build folder and ran
+without a stop, with nothing else on the machine. It took 2 hours 37
+minutes. The first phase took 1 hour 45 minutes, of which the top's
+detailed route at 12 threads took 53 minutes and ended with no marker.
+All seventeen steps passed, so this run signs the design off.
+
+==============================  ========  ===========================================
+Step                            Result    Figures
+==============================  ========  ===========================================
+``levels``                      pass      partition SIGNOFF PASS: setup +65.7 ps SS,
+                                          hold +10.6 ps FF, power 35.49 mW,
+                                          utilization 42.6%
+``hru-signoff``                 pass      SIGNOFF PASS: setup +45.4 ps SS, hold
+                                          +4.0 ps, 293.67 mW, IR drop 1.37%,
+                                          mutants 29 of 30 and 19 of 20
+``hru_layer_eco-signoff``       pass      SIGNOFF PASS: setup +40.6 ps, hold
+                                          +12.3 ps, 274 cells added, 0 resized,
+                                          mutants 29 of 30 and 20 of 20
+``hru_eco-layout``              pass      no swap in the routed change
+``hru_eco-signoff``             pass      SIGNOFF PASS: setup +45.4 ps SS, hold
+                                          +4.0 ps, 292.75 mW
+``final-checks``                pass      SLVT 0.3% partition, 2.2% top
+``hru-clocks``                  pass      every interface within 30 ps; worst
+                                          ``road_ready`` register +27.1 ps off the
+                                          mean (SS)
+``hru_eco-clocks``              pass      every interface within 30 ps
+``flat-timing``                 pass      0 of 8 sessions fail
+``flat-timing-eco``             pass      0 of 8 sessions fail
+``scan-shift-hru_layer``,       pass      every chain shifts with no wrong bit
+``scan-shift-hru``,
+``scan-shift-hru_layer_eco``,
+``scan-shift-hru_eco``
+``fourstate``, ``proofs``       pass
+``views``                       pass      four hand-offs under ``build/handoff``
+==============================  ========  ===========================================
+
+The four sign-off steps printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS hru_layer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hru: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS hru_layer_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS hru_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+and the run ended with ``signoff: 17 passed, 0 failed``. The command's
+``mutants`` check on the top started every bench run this time. Gate-level
+simulation (``gatesim``) ran in all four sign-off steps with the table
+model that starts with scrambled words, and passed.
+
+Every figure that U2 also measured is the same but one, down to the
+top's slack (+45.427 ps and +4.005 ps), the flat timing summaries of both builds and
+the hold buffers that ``scripts/hold_buffers.tcl`` counts on the final
+databases (1,107 in the partition, 1,092 in the top). The layout pictures
+drawn again from U3's databases by ``make pictures`` are pixel for pixel
+those of U2, so the committed ones were kept. The one figure that moved
+is the partition's power on the workload, 35.49 mW against U2's 35.45 mW
+(35.37 mW against 35.33 mW with the hit cap). Between the two commits the
+only change that reaches a simulation is the table model's scrambled
+start words (commit 24d6882), which changes the workload run's activity.
+The top's power, which takes the partition from its Liberty view, is the
+same.
+
+The hand-off views that ``make views`` wrote give each corner its own
+timing. The partition's clock-to-output at the smallest load reads
+552.9 ps at SS, 389.6 ps at TT and 297.9 ps at FF, so the fast view does
+not carry the slow corner's delays.
+

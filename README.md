@@ -8,58 +8,48 @@ eight copies of one layer partition (`hru_layer`, 48 SRAM macros in all)
 around a central spine (`hru`), with the west column mirrored and a sensor
 keep-out on the spine.
 
-![Routed top level, release run U2](runs/images/hru_routed_small.png)
+![Routed top level, release run U3](runs/images/hru_routed_small.png)
 
-Release run U2 (`make signoff` in a clean clone of commit 2d56758, with
-an empty build folder) built both levels and the hit cap's change from RTL
-to GDS and ran every step in 3 hours 20 minutes. Fifteen of its seventeen
-steps pass, among them the sign-off command on the partition and on the
-changed partition (SIGNOFF PASS each), flat timing of both builds and
-every other script of the project's own. The two top-level sign-off steps
-failed:
-
-* The top's sign-off failed on `mutants`, because the command could not
-  start one bench run ("Text file busy", on a script that it had just
-  written itself), and on `record`, because `runs/signoff.csv` still held
-  run T5's setup slack (+11.1 ps against U2's +45.4 ps).
-* The changed top's sign-off passed every check but `record`, because
-  `runs/signoff.csv` had no row for it.
-
-Commits 1eec4b9 and 7399b69 renew both records from U2's build with
-`signoff run --record`. At commit 7399b69, on U2's build, the top's and
-the changed top's sign-off runs each end in SIGNOFF PASS with the record
-compared. Every level has therefore passed the sign-off command on U2's
-databases, but not within one run from a single commit, which is what
-signs the design off. Release 1.0 has not been made. The next `make
-signoff` at the current commit, with both records in place, is the run
-that can sign it off.
+Serles-HRU is signed off, and this is release 1.0. Release run U3 (`make
+signoff` in a clean clone of commit 67777bb, with an empty build folder)
+built both levels and the hit cap's change from RTL to GDS and passed all
+seventeen of its steps in 2 hours 37 minutes. The sign-off command ends in
+SIGNOFF PASS on the partition, the top, the changed partition and the top
+around it, and flat timing of both builds, the clock arrival checks, the
+scan shift simulation of all four builds, the four-state simulation, the
+proofs, the final floorplan checks and `make views` pass in the same run.
+Release 1.0 is the hand-off of both builds that `make views` writes from
+that commit (see Release 1.0 below).
 
 ## Targets and results
 
-Figures come from release run U2 (commit 2d56758) unless the last column
-names another run. The run table and a record of each run are in `runs/`.
+Figures come from release run U3 (commit 67777bb) unless the last column
+names another run. Every figure that U2 (commit 2d56758) also measured is
+the same in both runs except the partition's power, which moved by
+0.04 mW with the table model's start words. The run table and a record of
+each run are in `runs/`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, partition, routed and extracted | 1.111 ns at SS, 0.63 V, 100 C | setup +65.7 ps (SS), hold +10.6 ps (FF) | U2 |
-| Core clock, partition with the hit cap | 1.111 ns at SS | setup +40.6 ps (SS), hold +12.3 ps (FF) | U2 |
-| Core clock, top, routed and extracted | 1.111 ns at SS | setup +45.4 ps (SS), hold +4.0 ps (FF); with the hit cap the same | U2 |
-| Flat timing of the unit, both modes, SS and FF | no violation, each side within its share | 0 of 8 sessions fail in each build; whole unit setup +45.3 ps (SS), hold +3.8 ps (SS) and +6.4 ps (FF); no unconstrained endpoint | U2 |
-| Hit cap change, cells added or resized | at most 2% of the partition (320 of 16,009) | 274 added, 0 resized | U2 |
-| Sustained workload, four active walkers | at least 6 hits a cycle | 6.307 | U2 |
-| Road latency, no contention | at most 13 cycles | 10 | U2 |
-| Unit cells | about 192,000 and 48 SRAMs | 160,244 placed (8 x 16,009 and 32,172) and 48 SRAMs; 127,664 logic cells over both levels after synthesis (`all_levels_cells`) | U2 |
-| Partition utilization | 50% | 42.6% | U2 |
-| SLVT share, each level | at most 25% | 0.3% partition, 2.2% top | R5, U2 |
-| Coverage | 90% of lines and branches | top 99.7% and 99.7%, partition 100% and 100% | U2 |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 28 of 30, 20 of 20; with the hit cap 29 of 30, 20 of 20 (19 of 20 in U2, before the table model started with garbage); top 29 of 30, 19 of 20 | M3, U2 |
-| Static IR drop | 0.5% partition, 1.5% top | partition 0.40%, top 1.37% | U2 |
-| Clock slew at TT | at most 60 ps | partition 56.8 ps, with the hit cap 56.9 ps, top 29.3 ps | U2 |
-| Port registers off their mean clock arrival | at most 30 ps (own), 55.6 ps (sign-off) | partition 23.3 ps, top 27.1 ps (`make hru-clocks`) | U2 |
-| Hold buffers | none planned | partition 1,107, top 1,092 (port 455, scan 491, functional 146) | U2 |
-| Routing, DRC and LVS | clean | every level: no router marker, DRC 0, LVS pass | U2 |
-| Scan shift, every chain | no wrong bit | the partition's 4 chains, with and without the hit cap, and the top's 40 chains in both builds | U2 |
-| Power on the workload | none set | partition 35.4 mW, with the hit cap 35.3 mW, top 293.7 mW, with the hit cap 292.7 mW | U2 |
+| Core clock, partition, routed and extracted | 1.111 ns at SS, 0.63 V, 100 C | setup +65.7 ps (SS), hold +10.6 ps (FF) | U3 |
+| Core clock, partition with the hit cap | 1.111 ns at SS | setup +40.6 ps (SS), hold +12.3 ps (FF) | U3 |
+| Core clock, top, routed and extracted | 1.111 ns at SS | setup +45.4 ps (SS), hold +4.0 ps (FF); with the hit cap the same | U3 |
+| Flat timing of the unit, both modes, SS and FF | no violation, each side within its share | 0 of 8 sessions fail in each build; whole unit setup +45.3 ps (SS), hold +3.8 ps (SS) and +6.4 ps (FF); no unconstrained endpoint | U3 |
+| Hit cap change, cells added or resized | at most 2% of the partition (320 of 16,009) | 274 added, 0 resized | U3 |
+| Sustained workload, four active walkers | at least 6 hits a cycle | 6.307 | U3 |
+| Road latency, no contention | at most 13 cycles | 10 | U3 |
+| Unit cells | about 192,000 and 48 SRAMs | 160,244 placed (8 x 16,009 and 32,172) and 48 SRAMs; 127,664 logic cells over both levels after synthesis (`all_levels_cells`) | U3 |
+| Partition utilization | 50% | 42.6% | U3 |
+| SLVT share, each level | at most 25% | 0.3% partition, 2.2% top | R5, U3 |
+| Coverage | 90% of lines and branches | top 99.7% and 99.7%, partition 100% and 100% | U3 |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 28 of 30, 20 of 20; with the hit cap 29 of 30, 20 of 20 (19 of 20 in U2, before the table model started with scrambled words); top 29 of 30, 19 of 20 | M3, U3 |
+| Static IR drop | 0.5% partition, 1.5% top | partition 0.40%, top 1.37% | U3 |
+| Clock slew at TT | at most 60 ps | partition 56.8 ps, with the hit cap 56.9 ps, top 29.3 ps | U3 |
+| Port registers off their mean clock arrival | at most 30 ps (own), 55.6 ps (sign-off) | partition 23.3 ps, top 27.1 ps (`make hru-clocks`) | U3 |
+| Hold buffers | none planned | partition 1,107, top 1,092 (port 455, scan 491, functional 146) | U3 |
+| Routing, DRC and LVS | clean | every level: no router marker, DRC 0, LVS pass | U3 |
+| Scan shift, every chain | no wrong bit | the partition's 4 chains, with and without the hit cap, and the top's 40 chains in both builds | U3 |
+| Power on the workload | none set | partition 35.5 mW, with the hit cap 35.4 mW, top 293.7 mW, with the hit cap 292.7 mW | U3 |
 
 The unit's size is set out in the specification (Floorplan, Size): the
 partition is 63% of its planned size after synthesis with the walker count
@@ -72,29 +62,54 @@ Closed: the specification and interface description, the Murphi models of
 the slot protocol and the table pipeline (`make model`), the RTL at full
 size, the testbench with its reference model (twelve runs, all pass),
 coverage and mutants at both levels, the constraints of both modes at both
-levels, the sign-off of the partition, the changed partition and the top
-around it, the top's timing on `trk_ready` (setup +45.4 ps at SS), flat
-timing of both builds, the four-state reset simulation, the proof of the
-registered port enable (`make proofs`), the scan shift simulation of every
-build, the hit cap's specification, review, patches, bench and engineering
-change, and the hand-off views of both builds (`make views`).
+levels, the sign-off of the partition, the top, the changed partition and
+the top around it in one release run (U3), flat timing of both builds, the
+four-state reset simulation, the proof of the registered port enable
+(`make proofs`), the scan shift simulation of every build, the hit cap's
+specification, review, patches, bench and engineering change, and the
+hand-off views of both builds (`make views`).
 
 Open:
 
-* One `make signoff` in which every level passes. Run U2 missed it only in
-  the top's sign-off step, on a command error and on the stale record, as
-  set out above.
-* Release 1.0, which waits for that run.
-* The sign-off command once failed to start a bench run of its own mutant
-  check ("Text file busy") while other steps ran beside it (run U2). It
-  is the command's fault, so it has no pending row, and the next run may
-  meet it again.
 * The partition's utilization is 42.6% against 50% (`signoff/pending`),
   because the RTL is smaller than the plan's estimate and the 84 um table
   macro sets the outline.
+* In run U2 the sign-off command once failed to start a bench run of its
+  own mutant check ("Text file busy") while other steps ran beside it. It
+  did not recur in U3. It is the command's fault, so it has no pending
+  row, and a later run may meet it again.
 
 Two mutants that no port of the unit can observe are listed in the test
 plan at each level.
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. Its design sources, constraints, flow
+scripts and sign-off configurations are those of commit 67777bb, which
+release run U3 built and signed off. The commits after 67777bb up to the
+tag change only the README, the run records under `runs/`, the run
+names in `doc/` and the wording of the utilization row in
+`signoff/pending`.
+
+The hand-off is built from the tag, not kept in the repository. `make
+signoff` rebuilds and judges both builds, and `make views` then writes the
+views that the integration notes describe, under `build/handoff` for the
+frozen build and `build/handoff/eco` for the build with the hit cap:
+
+| View | Frozen build | With the hit cap |
+|---|---|---|
+| Assembled GDS | yes | yes |
+| LEF abstracts, unit and partition | yes | yes |
+| Liberty at SS, TT and FF, unit and partition | yes | yes |
+| Netlists and SPEF of each level | yes | yes |
+| SDC of `func` and `shift` | yes | yes |
+| Pin orders and partition budgets | yes | yes |
+| Flat timing (`make flat-timing`, `make flat-timing-eco`) | 0 of 8 sessions fail | 0 of 8 sessions fail |
+
+The SRAM macros are the kit's fakeram abstracts. Their timing and power
+come from the kit's Liberty views, so every figure that includes them
+(macro power, the memories' paths) is an estimate until the chip's real
+memories replace them.
 
 ## RTL freeze
 
@@ -152,10 +167,10 @@ You need these tools on the machine:
 
 The top's detailed routing runs at 12 threads and every other stage at 4
 or 8, and each stage repeats exactly only at its own thread count. The
-top's detailed routing took 55 minutes in release run U2 and needs about
+top's detailed routing took 53 minutes in release run U3 and needs about
 24 GB of memory. `make signoff` runs its steps in four phases, side by
 side within each, with a log and an exit status for each step under
-`build/release`. Run U2 took 3 hours 20 minutes on 15 cores and 48 GB.
+`build/release`. Run U3 took 2 hours 37 minutes on 15 cores and 48 GB.
 Two top-level sign-off runs side by side fit in that memory, and three
 did not.
 
