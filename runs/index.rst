@@ -163,6 +163,11 @@ M3     bench, coverage and mutants of all three     ECO partition 29 of 30 and 2
                                                     top 29 of 30 and 19 of 20
 C6     ``.ci/run`` on a clean clone of commit       5 passed, 0 failed in 11 minutes
        08fb03d, with an empty ``HOME``
+C7     ``.ci/run`` on a clean clone of commit       5 passed, 0 failed in 16 minutes,
+       70cb125, with an empty ``HOME``              beside run K1's last step
+K1     ``signoff run --release`` on each of the     SIGNOFF PASS at all four (29,
+       four configurations, on U3's build at        30, 30 and 31 checks passed)
+       commit 70cb125
 V1     ``make views`` in a clone holding R5, T6,    all four hand-offs written
        E3 and T7                                    (GDS, LEF, Liberty at SS, TT
                                                     and FF, netlists, SPEF, SDC of

@@ -270,3 +270,14 @@ timing. The partition's clock-to-output at the smallest load reads
 552.9 ps at SS, 389.6 ps at TT and 297.9 ps at FF, so the fast view does
 not carry the slow corner's delays.
 
+After the run, ``signoff run --release`` (the release bars, under which
+nothing may be open) was run on U3's build for each of the four
+configurations, at commit 70cb125, which changes only records and
+documents (run K1). Each ended in SIGNOFF PASS:
+
+.. code-block:: text
+
+   SIGNOFF PASS hru_layer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hru: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS hru_layer_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS hru_eco: 31 passed; not applicable: antenna, rebuilt, faults

@@ -18,6 +18,8 @@ SIGNOFF PASS on the partition, the top, the changed partition and the top
 around it, and flat timing of both builds, the clock arrival checks, the
 scan shift simulation of all four builds, the four-state simulation, the
 proofs, the final floorplan checks and `make views` pass in the same run.
+On the same build, `signoff run --release`, under which nothing may be
+open, also ends in SIGNOFF PASS at all four configurations (run K1).
 Release 1.0 is the hand-off of both builds that `make views` writes from
 that commit (see Release 1.0 below).
 
