@@ -21,6 +21,7 @@ all: hru-place
 -include flow/flat.mk
 -include tests/scan.mk
 -include flow/eco_source.mk
+-include flow/grade.mk
 
 # Run the bench on the RTL
 bench:
