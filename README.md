@@ -86,14 +86,14 @@ plan at each level.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its design sources, constraints, flow
-scripts and sign-off configurations are those of commit 67777bb, which
-release run U3 built and signed off. The commits after 67777bb up to the
-tag change only the README, the run records under `runs/`, the run
-names in `doc/` and the wording of the utilization row in
-`signoff/pending`.
+Release 1.0 is named by its commits, because a clone of the repository
+carries no tags. Its design sources, constraints, flow scripts and sign-off
+configurations are those of commit 67777bb, which release run U3 built and
+signed off, and its records run up to commit 80cb9f9. The commits between
+them change only the README, the run records under `runs/`, the run names
+in `doc/` and the wording of the utilization row in `signoff/pending`.
 
-The hand-off is built from the tag, not kept in the repository. `make
+The hand-off is built from commit 67777bb, not kept in the repository. `make
 signoff` rebuilds and judges both builds, and `make views` then writes the
 views that the integration notes describe, under `build/handoff` for the
 frozen build and `build/handoff/eco` for the build with the hit cap:
@@ -169,10 +169,12 @@ You need these tools on the machine:
 
 The top's detailed routing runs at 12 threads and every other stage at 4
 or 8, and each stage repeats exactly only at its own thread count. The
-top's detailed routing took 53 minutes in release run U3 and needs about
-24 GB of memory. `make signoff` runs its steps in four phases, side by
-side within each, with a log and an exit status for each step under
-`build/release`. Run U3 took 2 hours 37 minutes on 15 cores and 48 GB.
+top's detailed routing takes 53 minutes to 1 hour 38 minutes and needs
+about 24 GB of memory. `make signoff` runs its steps in four phases, side
+by side within each, with a log and an exit status for each step under
+`build/release`. On 15 cores and 48 GB it takes 2 hours 37 minutes (run
+U3) to 5 hours 5 minutes (a clean rebuild of commit 80cb9f9 on another
+machine of the same size), because such machines are shared.
 Two top-level sign-off runs side by side fit in that memory, and three
 did not.
 
