@@ -22,6 +22,7 @@ all: hru-place
 -include tests/scan.mk
 -include flow/eco_source.mk
 -include flow/grade.mk
+-include tests/lockstep.mk
 
 # Run the bench on the RTL
 bench:
