@@ -52,3 +52,88 @@ $(GRADE)/design.json: $(GRADE)/inputs.sum
 
 grade-source-clean:
 	rm -rf $(GRADE_SOURCE) $(GRADE_SOURCE).new $(GRADE)/inputs.sum $(GRADE)/design.json $(GRADE)/hru_layer.json
+
+# Build steps of the grade, run by the release's own rules inside the copy
+.PHONY: grade-hru_layer grade-hru_layer-signoff grade-hru-layout grade-hru-signoff grade-final-checks grade-clocks
+.PHONY: grade-scan-shift-hru_layer grade-scan-shift-hru grade-flat-timing grade-fourstate grade-proofs grade-views
+
+grade-hru_layer: grade-source
+	$(GRADE_MAKE) hru_layer-gds hru_layer-views
+
+grade-hru_layer-signoff: grade-hru_layer
+	$(SIGNOFF) run signoff/hru_layer_1ghz.toml --out build/signoff/hru_layer_1ghz
+
+grade-hru-layout: grade-hru_layer
+	$(GRADE_MAKE) hru-layout
+
+grade-hru-signoff: grade-hru-layout
+	$(SIGNOFF) run signoff/hru_1ghz.toml --out build/signoff/hru_1ghz
+
+grade-final-checks grade-clocks grade-scan-shift-hru_layer grade-scan-shift-hru grade-flat-timing: grade-hru-layout
+grade-fourstate grade-proofs: grade-source
+
+grade-final-checks:
+	$(GRADE_MAKE) final-checks
+
+grade-clocks:
+	$(GRADE_MAKE) hru-clocks
+
+grade-scan-shift-hru_layer:
+	$(GRADE_MAKE) scan-shift-hru_layer
+
+grade-scan-shift-hru:
+	$(GRADE_MAKE) scan-shift-hru
+
+grade-flat-timing:
+	$(GRADE_MAKE) flat-timing
+
+grade-fourstate:
+	$(GRADE_MAKE) fourstate
+
+grade-proofs:
+	$(GRADE_MAKE) proofs
+
+# Hand-off views of both levels of the grade, under the copy's build/handoff
+grade-views: grade-hru-layout
+	$(GRADE_MAKE) build/handoff/hru_layer.done build/handoff/hru.done
+
+# Build the grade from RTL to GDS and judge it
+# The partition is built first and alone, because every later step reads it. Then its sign-off runs beside the
+# top's layout, and the top's checks run side by side once it is laid out. Each step has a log and an exit
+# status under build/grade/release, and a phase starts once the one before it has ended.
+GRADE_PHASE_1 := grade-hru_layer
+GRADE_PHASE_2 := grade-hru_layer-signoff grade-hru-layout grade-fourstate grade-proofs
+GRADE_PHASE_3 := grade-hru-signoff grade-final-checks grade-clocks grade-scan-shift-hru_layer grade-scan-shift-hru \
+  grade-flat-timing grade-lockstep
+GRADE_PHASE_4 := grade-views
+GRADE_STEPS := $(GRADE_PHASE_1) $(GRADE_PHASE_2) $(GRADE_PHASE_3) $(GRADE_PHASE_4)
+
+define GRADE_RUN
+	for step in $(1); do \
+	  echo "signoff-1ghz: running $$step, log in $(GRADE)/release/$$step.log"; \
+	  { if $(MAKE) --no-print-directory $$step > $(GRADE)/release/$$step.log 2>&1; then echo 0; else echo 1; fi \
+	    > $(GRADE)/release/$$step.status; } & \
+	done; \
+	wait;
+endef
+
+.PHONY: signoff-1ghz
+
+signoff-1ghz:
+	@mkdir -p $(GRADE)/release; \
+	rm -f $(GRADE)/release/*.status; \
+	$(MAKE) --no-print-directory grade-source; \
+	$(call GRADE_RUN,$(GRADE_PHASE_1)) \
+	$(call GRADE_RUN,$(GRADE_PHASE_2)) \
+	$(call GRADE_RUN,$(GRADE_PHASE_3)) \
+	$(call GRADE_RUN,$(GRADE_PHASE_4)) \
+	passed=0; failed=0; \
+	for step in $(GRADE_STEPS); do \
+	  if [ "$$(cat $(GRADE)/release/$$step.status 2>/dev/null)" = 0 ]; then \
+	    echo "signoff-1ghz: $$step passed"; passed=$$((passed + 1)); \
+	  else \
+	    echo "signoff-1ghz: $$step FAILED"; tail -5 $(GRADE)/release/$$step.log; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "signoff-1ghz: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
