@@ -139,29 +139,38 @@ signoff-1ghz:
 	test $$failed -eq 0
 
 # Time release 1.0's routed databases at the grade's period and class the failing paths
-# The release's own builds must be in build/ (make signoff). Reports go to build/grade/plan. Flat timing is
+# The release's own builds must be in build/ (make signoff). Their constraints are copied with the period alone
+# set to 1,000 ps, so the port budgets are still the release's. Reports go to build/grade/plan. Flat timing is
 # expected to fail at this period, so its verdict is printed and not returned.
 GRADE_PLAN := $(GRADE)/plan
 GRADE_PLAN_LAYER = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/$(GRADE_SOURCE)/flow/hru_layer/config.mk WORK_HOME=$(CURDIR)/$(GRADE_PLAN)/$(1) \
+  DESIGN_CONFIG=$(CURDIR)/$(GRADE_PLAN)/flow/hru_layer/config.mk WORK_HOME=$(CURDIR)/$(GRADE_PLAN)/$(1) \
   RESULTS_DIR=$(CURDIR)/build/$(1) LOG_DIR=$(CURDIR)/$(GRADE_PLAN)/$(1)/logs REPORTS_DIR=$(CURDIR)/$(GRADE_PLAN)/$(1) \
   OBJECTS_DIR=$(CURDIR)/$(GRADE_PLAN)/$(1)/objects VERILOG_FILES=/dev/null NUM_CORES=4 \
-  DONT_USE_CELLS="$(HRU_LAYER_DONT_USE)" PLAN_FLOW=$(CURDIR)/$(GRADE_SOURCE)/flow/hru_layer \
+  DONT_USE_CELLS="$(HRU_LAYER_DONT_USE)" PLAN_FLOW=$(CURDIR)/$(GRADE_PLAN)/flow/hru_layer \
   RUN_SCRIPT=$(CURDIR)/grade/plan_partition.tcl RUN_LOG_NAME_STEM=plan run
 
 .PHONY: grade-plan
 
-grade-plan: grade-source
+grade-plan:
+	rm -rf $(GRADE_PLAN)/flow $(GRADE_PLAN)/designs
+	mkdir -p $(GRADE_PLAN)
+	cp -r flow designs $(GRADE_PLAN)/
+	sed -i 's/-period 1111/-period 1000/; s/-ignore_clock_latency 1111/-ignore_clock_latency 1000/' \
+	  $(GRADE_PLAN)/flow/hru_layer/func.sdc $(GRADE_PLAN)/flow/hru/func.sdc
+	grep -q -- '-period 1000' $(GRADE_PLAN)/flow/hru_layer/func.sdc
+	grep -q -- '-period 1000' $(GRADE_PLAN)/flow/hru/func.sdc
 	for level in hru_layer hru_layer_eco; do \
 	  mkdir -p $(GRADE_PLAN)/$$level; \
 	  $(call GRADE_PLAN_LAYER,$$level) || exit 1; \
 	  python3 grade/plan_classes.py $(GRADE_PLAN)/$$level/plan_setup_summary.rpt | tee $(GRADE_PLAN)/$$level/classes.txt; \
 	done
 	mkdir -p $(GRADE_PLAN)/hru_eco
-	HRU_BUILD=build/hru_eco HRU_VIEWS=build/hru_layer_eco/views PLAN_FLOW=$(GRADE_SOURCE)/flow/hru \
+	HRU_BUILD=build/hru_eco HRU_VIEWS=build/hru_layer_eco/views PLAN_FLOW=$(GRADE_PLAN)/flow/hru \
 	  REPORTS_DIR=$(GRADE_PLAN)/hru_eco openroad -exit -no_init -no_splash -threads 4 grade/plan_top.tcl \
 	  2>&1 | tee $(GRADE_PLAN)/hru_eco/plan.log
 	python3 grade/plan_classes.py $(GRADE_PLAN)/hru_eco/plan_setup_summary.rpt | tee $(GRADE_PLAN)/hru_eco/classes.txt
-	$(GRADE_MAKE) flat-timing FLAT_BUILD=$(CURDIR)/$(GRADE_PLAN)/flat FLAT_TOP_DIR=$(CURDIR)/build/hru_eco \
-	  FLAT_LAYER_DIR=$(CURDIR)/build/hru_layer_eco FLAT_MODES=func \
+	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(GRADE_PLAN)/flat FLAT_TOP_DIR=build/hru_eco \
+	  FLAT_LAYER_DIR=build/hru_layer_eco FLAT_TOP_FLOW=$(GRADE_PLAN)/flow/hru FLAT_LAYER_FLOW=$(GRADE_PLAN)/flow/hru_layer \
+	  FLAT_MODES=func \
 	  || echo "grade-plan: flat timing of the release's unit fails at the grade's period, see $(GRADE_PLAN)/flat"
