@@ -10,15 +10,6 @@ grade_tree=build/grade/src
 grade_design=build/grade/design.json
 wrapper=tests/lockstep_top.sv
 
-# Runs that may differ on named ports once the grade's RTL differs from the hit cap's
-# Every other run, and every other port of a listed run, must stay identical.
-declare -A listed_ports=(
-  [stalls]="trk_valid trk_lane trk_done"
-)
-declare -A listed_reasons=(
-  [stalls]="the grade's skid register on the track port can shift beats by a cycle once trk_ready drops"
-)
-
 die() {
   echo "lockstep: FAIL ($*)"
   exit 1
@@ -61,22 +52,6 @@ for tree in "$cap_tree" "$grade_tree"; do
   fi
 done
 
-# Decide whether the listed differences apply
-# With no RTL change of its own the grade must match the hit cap on every run, so the list is set aside.
-grade_changed=0
-if [ "$cap_rtl" != "$grade_rtl" ]; then
-  grade_changed=1
-else
-  for file in $grade_rtl; do
-    cmp -s "$cap_tree/$file" "$grade_tree/$file" || grade_changed=1
-  done
-fi
-if [ $grade_changed -eq 0 ]; then
-  echo "lockstep: the grade's RTL equals the hit cap's, so every run must be identical"
-else
-  echo "lockstep: the grade's RTL differs from the hit cap's, listed runs may differ on their named ports"
-fi
-
 # Copy each RTL set and the memory models with renamed modules
 rm -rf "$out"
 mkdir -p "$out"
@@ -100,7 +75,7 @@ echo "lockstep: renamed copies written to $out/cap and $out/grade"
 
 # Apply the check's own fault injection to the grade copy
 # LOCKSTEP_FAULT=flip inverts trk_done's overflow bit on every completion beat, and LOCKSTEP_FAULT=delay holds
-# road_ready back by one cycle. Either must make the check fail, so the listed differences are set aside.
+# road_ready back by one cycle. Either must make the check fail.
 fault=${LOCKSTEP_FAULT:-}
 case "$fault" in
   "") ;;
@@ -119,7 +94,6 @@ case "$fault" in
 esac
 if [ -n "$fault" ]; then
   echo "lockstep: FAULT INJECTION ($fault) applied to $out/grade, this run is expected to fail"
-  grade_changed=0
 fi
 
 # Build the locked bench around the wrapper
@@ -155,12 +129,9 @@ limit=${LOCKSTEP_TIMEOUT:-$((bench_seconds * 6))}
 run_one() {
   local name=$1 args=$2
   local log=$out/run.$name.log
-  local listed="" verdict count code=0 begin=$SECONDS
-  if [ $grade_changed -eq 1 ] && [ -n "${listed_ports[$name]:-}" ]; then
-    listed=${listed_ports[$name]// /,}
-  fi
+  local verdict count code=0 begin=$SECONDS
   prlimit --core=0 --stack=1000000000 timeout "$limit" "$out/obj/bench" +verilator+seed+1 +verilator+rand+reset+0 \
-    $args ${listed:++lockstep_listed=$listed} > "$log" 2>&1 || code=$?
+    $args > "$log" 2>&1 || code=$?
   count=$(grep -m 1 '^LOCKSTEP ' "$log" || true)
   if [ $code -eq 124 ]; then
     verdict="FAILED, no verdict after $limit s"
@@ -179,7 +150,7 @@ run_one() {
   elif [[ "$count" == *identical ]]; then
     verdict="passed, identical over $(awk '{print $3 " clk and " $5 " pclk cycles"}' <<< "$count")"
   else
-    verdict="passed with listed differences ($(cut -d' ' -f7- <<< "$count")) because ${listed_reasons[$name]}"
+    verdict="FAILED, the wrapper printed no count"
   fi
   echo "$verdict" > "$out/run.$name.verdict"
   echo "lockstep: $name $verdict ($((SECONDS - begin)) s)"

@@ -38,8 +38,6 @@ module hru (
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int SHOWN_DIFFERENCES = 3;
-
   // Outputs of both copies
   logic [7:0]   grade_hit_ready,   cap_hit_ready;
   logic         grade_road_ready,  cap_road_ready;
@@ -125,45 +123,18 @@ module hru (
   assign scan_out    = grade_scan_out;
 
   // Comparison state
-  string listed_ports = "";
   longint clk_cycles = 0;
   longint pclk_cycles = 0;
-  int unsigned differences[string];
   bit stopped = 0;
 
-  // Read the listed ports
-  initial begin
-    void'($value$plusargs("lockstep_listed=%s", listed_ports));
-    if (listed_ports != "")
-      $display("lockstep: ports listed as allowed to differ in this run: %s", listed_ports);
-  end
-
-  // Look a port up in the comma-separated list
-  function automatic bit is_listed(string port);
-    string padded = {",", listed_ports, ","};
-    string wanted = {",", port, ","};
-    for (int start = 0; start + wanted.len() <= padded.len(); start++)
-      if (padded.substr(start, start + wanted.len() - 1) == wanted)
-        return 1;
-    return 0;
-  endfunction
-
-  // Compare one port, stopping unless the port is listed
+  // Compare one port, stopping at the first difference
   function automatic void compare(string port, string domain, longint cycles, logic [255:0] grade_value,
                                   logic [255:0] cap_value);
     if (grade_value === cap_value)
       return;
-    if (!is_listed(port)) begin
-      stopped = 1;
-      $fatal(1, "lockstep: %s differs at %0.3f ns, on the %s edge after %0d %s cycles compared: grade 0x%0h, hit cap 0x%0h",
-             port, $realtime, domain, cycles, domain, grade_value, cap_value);
-    end
-    if (!differences.exists(port))
-      differences[port] = 0;
-    differences[port]++;
-    if (differences[port] <= SHOWN_DIFFERENCES)
-      $display("lockstep: listed difference on %s at %0.3f ns, %s cycle %0d: grade 0x%0h, hit cap 0x%0h",
-               port, $realtime, domain, cycles, grade_value, cap_value);
+    stopped = 1;
+    $fatal(1, "lockstep: %s differs at %0.3f ns, on the %s edge after %0d %s cycles compared: grade 0x%0h, hit cap 0x%0h",
+           port, $realtime, domain, cycles, domain, grade_value, cap_value);
   endfunction
 
   // Compare every port on clk
@@ -190,15 +161,10 @@ module hru (
 
   // Report the count for the script
   final begin
-    string found = "";
-    foreach (differences[port])
-      found = {found, $sformatf(" %s %0d", port, differences[port])};
     if (stopped)
       $display("LOCKSTEP stopped at the first difference");
-    else if (found == "")
-      $display("LOCKSTEP clk %0d pclk %0d identical", clk_cycles, pclk_cycles);
     else
-      $display("LOCKSTEP clk %0d pclk %0d listed%s", clk_cycles, pclk_cycles, found);
+      $display("LOCKSTEP clk %0d pclk %0d identical", clk_cycles, pclk_cycles);
   end
 
 endmodule
