@@ -567,3 +567,136 @@ drops add: 0.5% inside a partition and 1.5% at the top. Drop analysis counts
 2.0 mW for each 256x32 bank and 4.5 mW for each 256x128 table, as estimates.
 At the top each partition draws its own workload power, SRAM estimates
 included, at its M6 supply pins.
+
+1 GHz grade
+-----------
+
+The 1 GHz grade is the unit with the hit cap at a ``clk`` period of
+1,000 ps. It keeps the floorplan, outline, pins, partitions and memories of
+release 1.0, and every requirement other than the period: modes, corners,
+on-chip variation, uncertainty, port delays in ns, one set of partition
+budgets, SLVT share, IR drop, routing layers, keep-out, channels,
+throughput, latency, scan, flat timing and hand-off views. It is a drop-in
+for the 1.0 build with the hit cap, so every port must behave cycle for
+cycle as in that build. The modules keep their names (``hru_layer`` and
+``hru``). The grade is signed off under its own configurations,
+``hru_layer_1ghz`` and ``hru_1ghz``.
+
+The grade is built from RTL to GDS as a design of its own, not as an
+engineering change. ``make grade-source`` copies the project's sources,
+flow, scripts and tests to ``build/grade/src``, applies the hit cap's
+patches (``eco/``) and the grade's own (``grade/rtl.patch`` and
+``grade/flow.patch``), and the release's rules then build the copy.
+
+Where the 111 ps go
+^^^^^^^^^^^^^^^^^^^
+
+At 1,000 ps every path has 111 ps less than at 900 MHz. To find which paths
+cannot give them up, the routed databases of release run U3 were timed at
+1,000 ps with their extracted parasitics and otherwise unchanged
+constraints (run A0). ``make grade-plan`` repeats it on the release's
+builds in ``build/`` and writes the failing paths by class under
+``build/grade/plan``.
+
+=====================  ==========  =========  ===================================
+Database               Setup, SS   Hold, FF   Failing classes
+=====================  ==========  =========  ===================================
+Partition              -63.5 ps    +8.9 ps    ports, ``u_link`` to table address
+Partition, hit cap     -91.0 ps    +8.2 ps    ports, ``u_link`` to table address
+Top, hit cap           -63.2 ps    +10.0 ps   five port classes
+Unit, flat, hit cap    -65.7 ps    +8.2 ps    the same, boundary setup +84.5 ps
+=====================  ==========  =========  ===================================
+
+Inside the partition, only the hit writer's path from the link buffer's
+read pointer to the table's address (-45.8 ps with the hit cap) and one
+walker path (-9.7 ps) fail. Every other failing path in the partition is a
+port path, because the outside's 650 ps budget stays and the partition's
+side of each port shrinks from 426 ps to 315 ps. The hit cap's change
+lengthened the configuration side: ``cfg_rst_n`` now resets the 9-bit cap
+register as well, and the read-back multiplexer of ``cfg_read_data`` is
+wider, so that port path fell from -63.5 ps to -91.0 ps, and the change's
+placement cost the table address path 7.7 ps.
+
+At the top, no path between registers of the spine and no path to or from a
+partition fails. All failing paths start or end at a port:
+
+=============  =========  =========  =============================================
+Port           Slack      Endpoints  Cause
+=============  =========  =========  =============================================
+``trk_ready``  -63.2 ps   286        reaches the lane buffers' pop, count and
+                                     ``resp_ready`` logic through ``load``
+``hit_valid``  -56.8 ps   326        in the write enable of every link buffer entry
+``hit_ready``  -34.2 ps   8          ``port_enable`` crosses the die from the reset
+                                     synchronizer near the south edge
+``road_valid`` -33.0 ps   80         in the load enable of the road input register
+``road_data``  -11.5 ps   1          closing-word compare into ``road_ready``
+=============  =========  =========  =============================================
+
+Flat timing of the unit puts the boundary in numbers. The spine's side of a
+partition input took up to 538 ps and the partition's side up to 391 ps,
+929 ps of the 965 ps that the period leaves after uncertainty. For outputs
+the sides took 437 ps and 353 ps.
+
+Budgets at 1 GHz
+^^^^^^^^^^^^^^^^
+
+=====================================  =========  =========
+Item                                   1.0        Grade
+=====================================  =========  =========
+Period of ``clk``                      1,111 ps   1,000 ps
+Partition input delay, all ports       650 ps     580 ps
+Partition output delay, all ports      650 ps     560 ps
+Partition side of an input             426 ps     385 ps
+Partition side of an output            426 ps     405 ps
+Partition hold budgets                 -30 ps,    the same
+                                       -110 ps
+Top port delays                        ns         the same ns
+=====================================  =========  =========
+
+The 965 ps of an input are split so that the spine keeps 42 ps over the
+538 ps it took and the partition about the same over its 344 ps on the
+link, request and configuration data, with ``cfg_rst_n`` (391 ps) left to
+the placement and repair at the new budget. Outputs need less, so the
+partition keeps 52 ps over its 353 ps and the spine 123 ps over 437 ps.
+Hold does not depend on the period, so the hold budgets stay.
+
+Port changes
+^^^^^^^^^^^^
+
+The top's port paths are changed in the RTL, each inside its existing
+stage, so no cycle is added on the road path or in either loop:
+
+* ``trk_ready`` goes only into registers, one in the merge and one in each
+  lane, so that no select crosses the spine. Every register of the output
+  stage whose next state depends on a take is kept twice, loaded as if the
+  beat was taken and as if it was held, and the registered ready picks one
+  of the pair through a 2:1 multiplexer after the registers. The lane
+  buffers' pointers and counts, the completion queue, ``resp_ready``, the
+  lanes, the completion field and ``output_valid`` are kept this way (398
+  registers), while storage written only by pushes is not. The track port,
+  ``resp_ready`` to the partitions and the slot release therefore behave
+  exactly as in 1.0, and every path that starts at such a pair gains one
+  multiplexer.
+* ``hit_valid`` no longer enables the link buffer entries. The entry at the
+  write pointer is written whenever the buffer's registered ready is high,
+  because that entry is then free, and ``hit_valid`` moves only the
+  pointer, the count and the ready register.
+* ``road_valid`` no longer enables the road input register's data fields,
+  which load whenever the registered ready is high. Every reader of those
+  fields is qualified by ``input_valid``, which is unchanged.
+* ``hit_ready`` and ``road_ready`` take their enable from a second
+  synchronizer of ``rst_n`` and a second port-ready register, which are
+  placed near the north edge. ``trk_valid`` keeps the first. Both enables
+  rise and fall in the same cycle in every bench run.
+
+Power grid at 1 GHz
+^^^^^^^^^^^^^^^^^^^
+
+The SRAM estimates scale with the clock (2.23 mW per 256x32 bank and 5.0 mW
+per table), and each partition draws its own workload power at 1 GHz. On
+the top of run U3 with each partition at 39.3 mW, the release's bumps on a
+51.84 um pitch give 1.52% on VSS against the top's 1.5% (run A0). The grade
+feeds each rail from bumps on a 34.56 um pitch, four M9 strap pitches,
+which gives 1.12% on the same database. Feeding every M9 strap every
+8.64 um gives 0.92%, so most of the drop lies below M9, and bumps at the
+denser pitch leave 0.38% of margin without widening any strap.
