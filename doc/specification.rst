@@ -653,12 +653,17 @@ Partition hold budgets                 -30 ps,    the same
 Top port delays                        ns         the same ns
 =====================================  =========  =========
 
-The 965 ps of an input are split so that the spine keeps 42 ps over the
-538 ps it took and the partition about the same over its 344 ps on the
-link, request and configuration data, with ``cfg_rst_n`` (391 ps) left to
-the placement and repair at the new budget. Outputs need less, so the
-partition keeps 52 ps over its 353 ps and the spine 123 ps over 437 ps.
-Hold does not depend on the period, so the hold budgets stay.
+The split follows the flat figures above. The spine keeps 42 ps over the
+538 ps it took on an input and 123 ps over 437 ps on an output. On its own
+side, the partition keeps about 40 ps over the 344 ps that the link,
+request and configuration data took, and 52 ps over 353 ps on outputs.
+``cfg_rst_n`` is the exception. Timed at partition level with its own
+driver and load, it took 406 ps of the release's 315 ps, so it starts 21 ps
+short of the new 385 ps, and it is left to placement and repair at the new
+budget, as are the table address path (-45.8 ps) and the walker path
+(-9.7 ps). Partition run A1 closed all three, with the partition at
++28.9 ps setup at sign-off. Hold does not depend on the period, so the
+hold budgets stay.
 
 Port changes
 ^^^^^^^^^^^^
@@ -667,16 +672,20 @@ The top's port paths are changed in the RTL, each inside its existing
 stage, so no cycle is added on the road path or in either loop:
 
 * ``trk_ready`` goes only into registers, one in the merge and one in each
-  lane, so that no select crosses the spine. Every register of the output
-  stage whose next state depends on a take is kept twice, loaded as if the
-  beat was taken and as if it was held, and the registered ready picks one
-  of the pair through a 2:1 multiplexer after the registers. The lane
-  buffers' pointers and counts, the completion queue, ``resp_ready``, the
-  lanes, the completion field and ``output_valid`` are kept this way (398
-  registers), while storage written only by pushes is not. The track port,
-  ``resp_ready`` to the partitions and the slot release therefore behave
-  exactly as in 1.0, and every path that starts at such a pair gains one
-  multiplexer.
+  lane (nine in the synthesized netlist), so that no select crosses the
+  spine. Every register of the output stage whose next state depends on a
+  take is kept twice, loaded as if the beat was taken and as if it was
+  held, and the registered ready picks one of the pair through a 2:1
+  multiplexer after the registers. 397 register bits are kept this way: in
+  each lane the buffer's pointers and count, ``resp_ready``, the lane
+  register and ``hit_done`` (43 bits), and in the merge the completion
+  queue's pointers and count, ``head_valid``, ``head_slot``,
+  ``end_pending``, the completion field and ``output_valid`` (53 bits).
+  Storage written only by pushes is not doubled. The queue's two write
+  pointers always agree, because its push does not depend on a take, and
+  synthesis merges them. The track port, ``resp_ready`` to the partitions
+  and the slot release therefore behave exactly as in 1.0, and every path
+  that starts at such a pair gains one multiplexer.
 * ``hit_valid`` no longer enables the link buffer entries. The entry at the
   write pointer is written whenever the buffer's registered ready is high,
   because that entry is then free, and ``hit_valid`` moves only the
@@ -685,9 +694,12 @@ stage, so no cycle is added on the road path or in either loop:
   which load whenever the registered ready is high. Every reader of those
   fields is qualified by ``input_valid``, which is unchanged.
 * ``hit_ready`` and ``road_ready`` take their enable from a second
-  synchronizer of ``rst_n`` and a second port-ready register, which are
-  placed near the north edge. ``trk_valid`` keeps the first. Both enables
-  rise and fall in the same cycle in every bench run.
+  synchronizer of ``rst_n`` and a second port-ready register, which the
+  placer is free to put near the north edge, and ``trk_valid`` keeps the
+  first. ``make proofs`` proves both enables equal from the fourth cycle
+  after any start state, and they are equal in every cycle of every bench
+  run. On silicon the two synchronizers can resolve a falling ``rst_n`` a
+  cycle apart, and the gate of ``rst_n`` on the ports covers that cycle.
 
 Power grid at 1 GHz
 ^^^^^^^^^^^^^^^^^^^
