@@ -43,7 +43,7 @@ proofs:
 	grep -q 'DONE (PASS' build/proofs/port_enable.log
 
 # Run what CI runs, step by step, and count the steps
-CI_STEPS := mutants fourstate proofs hru_layer-ci hru-ci
+CI_STEPS := mutants fourstate proofs hru_layer-ci hru-ci grade-ci
 
 ci:
 	@passed=0; failed=0; \

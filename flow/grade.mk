@@ -174,3 +174,17 @@ grade-plan:
 	  FLAT_LAYER_DIR=build/hru_layer_eco FLAT_TOP_FLOW=$(GRADE_PLAN)/flow/hru FLAT_LAYER_FLOW=$(GRADE_PLAN)/flow/hru_layer \
 	  FLAT_MODES=func \
 	  || echo "grade-plan: flat timing of the release's unit fails at the grade's period, see $(GRADE_PLAN)/flat"
+
+# What CI runs on the grade: its bench, the lockstep against the hit cap, and the partition through placement
+# with the early sign-off and the floorplan and SLVT checks
+.PHONY: grade-bench grade-hru_layer-ci grade-ci
+
+grade-bench: grade-source
+	$(SIGNOFF) run signoff/hru_1ghz.toml --only lock,design,bench --out build/signoff/hru_1ghz.bench
+
+grade-hru_layer-ci: grade-source
+	$(GRADE_MAKE) hru_layer-place hru_layer-check hru_layer-slvt
+	$(SIGNOFF) run signoff/hru_layer_1ghz.toml --early $(GRADE_SOURCE)/build/hru_layer/4_stitch.odb \
+	  --out build/signoff/hru_layer_1ghz.early
+
+grade-ci: grade-bench grade-lockstep grade-hru_layer-ci
