@@ -71,3 +71,20 @@ hru_layer_eco,setup_slack_ns,0.040498
 hru_layer_eco,synth_cells,14020
 hru_layer_eco,timed_endpoints,12958
 hru_layer_eco,wire_length_um,106666
+hru_layer_1ghz,bench_cycles,4461
+hru_layer_1ghz,bench_hits_per_cycle,6.307
+hru_layer_1ghz,bench_road_latency_cycles,10
+hru_layer_1ghz,bench_steady_end_ns,3884
+hru_layer_1ghz,bench_steady_start_ns,2430
+hru_layer_1ghz,cell_area_um2,2386.09
+hru_layer_1ghz,core_area_um2,15495
+hru_layer_1ghz,die_area_um2,15495
+hru_layer_1ghz,excepted_endpoints,0
+hru_layer_1ghz,exceptions,2
+hru_layer_1ghz,hold_slack_ns,0.005782
+hru_layer_1ghz,period_ns,1
+hru_layer_1ghz,power_mw,39.182
+hru_layer_1ghz,setup_slack_ns,0.02688
+hru_layer_1ghz,synth_cells,14020
+hru_layer_1ghz,timed_endpoints,12958
+hru_layer_1ghz,wire_length_um,105824
