@@ -6,8 +6,11 @@ alone. Concrete cases were worked through it, and only faults that a case
 could show were kept. The plan was then fixed. A second
 reading of the plan against the requirements added cases 13 to 16. Rows
 17 to 27 come from a review of the hit cap section of the specification,
-made against the requirements and that section alone. Rows 28 onwards are
-findings on the routed layouts and their fixes. The
+made against the requirements and that section alone. Rows 28 to 39 are
+findings on the routed layouts and their fixes. Rows 40 to 46 come from a
+review of the 1 GHz grade's section of the specification and its patches,
+made against the requirements and those alone, and rows 47 to 50 are the
+grade's cases that the plan asked to be shown. The
 table keeps every finding, its failing case, the fix, and the test or run
 that covers it. Bench runs are named by their plusargs (see Test plan).
 
@@ -447,3 +450,110 @@ that covers it. Bench runs are named by their plusargs (see Test plan).
        R6 inside T6 (run X6: worst scan input's partition side +12.4 ps,
        func and shift pass at FF). Flat timing of release run U1, with
        the same partition, keeps every share (0 of 8 sessions fail)
+   * - 40
+     - The grade's scan pins leave no room for the crossing
+     - high
+     - In ``func`` the top's scan pins took 100 ps and the crossing to the
+       farthest partition up to 490 ps at 900 MHz, 590 ps outside a
+       partition whose budgets are now 580 ps in and 560 ps out.
+     - The grade's scan pins on ``clk`` take 50 ps in ``func``, where the
+       chip holds them still.
+     - Flat timing of the grade, scan ports within their share
+   * - 41
+     - The budget split quoted flat figures for ``cfg_rst_n``
+     - medium
+     - At partition level ``cfg_rst_n`` took 406 ps in run A0, so it starts
+       21 ps short of the new 385 ps, not 6 ps.
+     - The specification gives the partition-level figure and leaves the
+       path to placement and repair at the new budget.
+     - Partition run A1b: SIGNOFF PASS, setup +26.9 ps at SS
+   * - 42
+     - Three A0 misses have no change of their own
+     - medium
+     - The table address path (-45.8 ps), a walker path (-9.7 ps) and the
+       closing-word compare into ``road_ready`` (-11.5 ps) are untouched by
+       either patch, and the north enable's registers are not placed by
+       the flow.
+     - The partition's placement and repair close the first two at the new
+       period. The compare and the north enable are left to the top's
+       placement and repair, and the routing gate checks every port path.
+     - Run A1b for the partition; the top's gate at global route (run A4)
+   * - 43
+     - The nine ``trk_ready`` registers might be merged
+     - medium
+     - The merge's register and the eight lanes' have the same input and
+       clock, and synthesis merges equal registers.
+     - None needed: the spine is synthesized with its hierarchy kept, so
+       the lanes' registers stay apart. The port's own selects are stored
+       inverted, which keeps them apart from the lanes' registers inside a
+       module.
+     - The synthesized netlist of run A3 holds nine registers whose D is
+       ``trk_ready`` and both synchronizers
+   * - 44
+     - The hold tightening at global route loosened the outputs
+     - medium
+     - ``set_output_delay -min +10`` asks the data to hold 10 ps less, so
+       an output with 20 ps of hold would read 30 ps during repair and
+       miss the 24 ps floor afterwards.
+     - The outputs take ``-min -10`` during the repair, as the inputs do.
+     - Run A4's gate at global route
+   * - 45
+     - The partition's IR share was not shown at 1 GHz
+     - medium
+     - The SRAM estimates grow by 11.3%, so the release's partition drop
+       had to stay under 0.449%, and the section gave no partition figure.
+       The top's 1.12% used an assumed 39.3 mW a partition.
+     - The partition's sign-off checks its drop with the scaled estimates,
+       and the top's configuration takes the grade partition's own power
+       (39.18 mW from run A1b).
+     - Run A1b (``ir`` passes at 0.5%); the top's sign-off at 39.18 mW
+   * - 46
+     - The paired-register count and the enables' wording were wrong
+     - low
+     - The patch pairs 397 bits (43 in each lane and 53 in the merge), not
+       398, and two synchronizers can resolve a falling ``rst_n`` a cycle
+       apart on silicon.
+     - The specification gives the count and lists the registers, and
+       states that the gate of ``rst_n`` on the ports covers that cycle.
+     - Review only
+   * - 47
+     - ``trk_ready`` at 1.000 ns
+     - high
+     - At 1.000 ns the release's routed path from ``trk_ready`` to the lane
+       buffers' counts missed by 63.2 ps (run A0), with every cell already
+       SLVT and the port registers 5 ps inside their limit.
+     - ``trk_ready`` goes into registers only, and every register whose
+       next state depends on a take is kept for both outcomes and picked
+       after the registers (Specification, 1 GHz grade).
+     - Run A4 at global route and sign-off; lockstep of every bench run
+       (``make grade-lockstep``); the k-induction proof of the merge
+   * - 48
+     - Cycle behaviour must stay as in the 1.0 build with the hit cap
+     - high
+     - A skid register loaded while ``trk_ready`` is low pulls one more
+       beat into the output stage, so under stalls the beats group
+       differently, completion order and slot numbers change, and
+       ``hit_ready`` and ``road_ready`` move by a cycle (first patch: 11 of
+       14 runs differ in lockstep).
+     - The pairs replace the skid register, so nothing advances before the
+       take is known.
+     - ``make grade-lockstep``: 12 of 12 runs identical at every port in
+       every cycle; the locked bench's latency run gives 10 cycles, as in
+       1.0
+   * - 49
+     - The top's static drop at the grade partition's power
+     - high
+     - With each partition at 39.3 mW, the release top's bumps on a
+       51.84 um pitch give 1.52% on VSS against the top's 1.5% (run A0).
+     - Bumps on a 34.56 um pitch (1.12% on the same database).
+     - The grade top's sign-off ``ir`` check at 39.18 mW a partition
+   * - 50
+     - Hold at FF on the grade
+     - medium
+     - The 1.0 top held only +4.0 ps at FF, and the grade's hold repair
+       at global route must also leave port paths 24 ps for routing.
+     - Scan chains are restitched down the clock tree before hold repair,
+       hold repair at global route tightens the port budgets by 10 ps and
+       may not take setup below the port floor, and the routing gate stops
+       on less than 24 ps of hold on a port path.
+     - Hold buffers by class and hold at FF of runs A1b and A4
