@@ -7,6 +7,10 @@ A bench written from it, and from the specification, must be able to predict
 every output. Times are in cycles of ``clk`` (1.111 ns) unless a clock is
 named.
 
+The 1 GHz grade has the ports, registers and behaviour of the build with
+the hit cap, cycle for cycle, with ``clk`` at 1.000 ns. Everything below
+holds for it in cycles of its own clock.
+
 Top ports
 ---------
 

@@ -367,6 +367,32 @@ documents give no latency for the synchronized configuration reset.
        write. The road after each write, accepted 2 cycles after the
        transfer completes, takes the new cap.
 
+1 GHz grade
+-----------
+
+The grade runs the same bench as the ECO build, unchanged, on the grade's
+RTL in the copy that ``make grade-source`` builds (``make grade-bench``).
+Because the grade must behave at every port as the ECO build does, it has
+one check of its own. ``make grade-lockstep`` builds the bench around a
+wrapper named ``hru`` that holds both units, the grade's and the ECO
+build's, with their modules renamed. Both get the same inputs, the bench
+sees the grade's outputs, and the wrapper compares every output of both on
+every ``clk`` edge and the APB outputs on every ``pclk`` edge. The first
+difference stops the run. The script runs the twelve runs four at a time
+and fails on a difference, a run without a verdict, a time-out or a bench
+failure.
+
+To see that the check catches a fault, ``LOCKSTEP_FAULT=flip`` inverts the
+overflow bit of every completion beat in the grade's copy and
+``LOCKSTEP_FAULT=delay`` holds ``road_ready`` back a cycle. With ``flip``
+all twelve runs fail.
+
+``make proofs`` in the grade's copy proves, beside the release's property
+of the port enable, that the north ports' enable equals the port enable
+from the fourth cycle after any start state. Taking the port-ready term of
+``layer_up`` out of the north enable leaves the proof undecided, which
+``make proofs`` counts as a failure.
+
 Running the bench
 -----------------
 
