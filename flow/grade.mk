@@ -188,3 +188,19 @@ grade-hru_layer-ci: grade-source
 	  --out build/signoff/hru_layer_1ghz.early
 
 grade-ci: grade-bench grade-lockstep grade-hru_layer-ci
+
+# Draw the grade's layout pictures kept under runs/images
+GRADE_BUILD := $(GRADE_SOURCE)/build
+
+.PHONY: grade-pictures
+
+grade-pictures:
+	mkdir -p runs/images build/pictures
+	$(call PICTURE,$(GRADE_BUILD)/hru/4_stitch.odb,$(CURDIR)/build/pictures/grade_hru_placed.png,0.25)
+	convert build/pictures/grade_hru_placed.png -resize 800x runs/images/grade_hru_placed.png
+	klayout -zz -rd gds=$(GRADE_BUILD)/hru_layer/6_final.gds -rd png=build/pictures/grade_hru_layer_routed.png \
+	  -r scripts/gds_picture.py
+	convert build/pictures/grade_hru_layer_routed.png -resize 800x -colors 64 runs/images/grade_hru_layer_routed.png
+	klayout -zz -rd gds=$(GRADE_BUILD)/hru/6_final.gds -rd png=build/pictures/grade_hru_routed.png -r scripts/gds_picture.py
+	convert build/pictures/grade_hru_routed.png -trim +repage build/pictures/grade_hru_routed_trim.png
+	convert build/pictures/grade_hru_routed_trim.png -resize 800x -colors 64 runs/images/grade_hru_routed.png
