@@ -17,6 +17,24 @@ hru,setup_slack_ns,0.045427
 hru,synth_cells,27197
 hru,timed_endpoints,32048
 hru,wire_length_um,346347
+hru_1ghz,bench_cycles,4461
+hru_1ghz,bench_hits_per_cycle,6.307
+hru_1ghz,bench_road_latency_cycles,10
+hru_1ghz,bench_steady_end_ns,3884
+hru_1ghz,bench_steady_start_ns,2430
+hru_1ghz,cell_area_um2,5602.42
+hru_1ghz,core_area_um2,164410
+hru_1ghz,die_area_um2,165288
+hru_1ghz,excepted_endpoints,1078
+hru_1ghz,exceptions,15
+hru_1ghz,hold_slack_ns,0.00173
+hru_1ghz,max_delays_ns,11
+hru_1ghz,period_ns,1
+hru_1ghz,power_mw,325.865
+hru_1ghz,setup_slack_ns,0.008416
+hru_1ghz,synth_cells,29845
+hru_1ghz,timed_endpoints,33832
+hru_1ghz,wire_length_um,367707
 hru_eco,bench_cycles,4249
 hru_eco,bench_hits_per_cycle,6.307
 hru_eco,bench_road_latency_cycles,10
@@ -53,6 +71,23 @@ hru_layer,setup_slack_ns,0.068552
 hru_layer,synth_cells,13830
 hru_layer,timed_endpoints,12898
 hru_layer,wire_length_um,103350
+hru_layer_1ghz,bench_cycles,4461
+hru_layer_1ghz,bench_hits_per_cycle,6.307
+hru_layer_1ghz,bench_road_latency_cycles,10
+hru_layer_1ghz,bench_steady_end_ns,3884
+hru_layer_1ghz,bench_steady_start_ns,2430
+hru_layer_1ghz,cell_area_um2,2386.09
+hru_layer_1ghz,core_area_um2,15495
+hru_layer_1ghz,die_area_um2,15495
+hru_layer_1ghz,excepted_endpoints,0
+hru_layer_1ghz,exceptions,2
+hru_layer_1ghz,hold_slack_ns,0.005782
+hru_layer_1ghz,period_ns,1
+hru_layer_1ghz,power_mw,39.182
+hru_layer_1ghz,setup_slack_ns,0.02688
+hru_layer_1ghz,synth_cells,14020
+hru_layer_1ghz,timed_endpoints,12958
+hru_layer_1ghz,wire_length_um,105824
 hru_layer_eco,bench_cycles,4249
 hru_layer_eco,bench_hits_per_cycle,6.307
 hru_layer_eco,bench_road_latency_cycles,10
@@ -71,20 +106,3 @@ hru_layer_eco,setup_slack_ns,0.040498
 hru_layer_eco,synth_cells,14020
 hru_layer_eco,timed_endpoints,12958
 hru_layer_eco,wire_length_um,106666
-hru_layer_1ghz,bench_cycles,4461
-hru_layer_1ghz,bench_hits_per_cycle,6.307
-hru_layer_1ghz,bench_road_latency_cycles,10
-hru_layer_1ghz,bench_steady_end_ns,3884
-hru_layer_1ghz,bench_steady_start_ns,2430
-hru_layer_1ghz,cell_area_um2,2386.09
-hru_layer_1ghz,core_area_um2,15495
-hru_layer_1ghz,die_area_um2,15495
-hru_layer_1ghz,excepted_endpoints,0
-hru_layer_1ghz,exceptions,2
-hru_layer_1ghz,hold_slack_ns,0.005782
-hru_layer_1ghz,period_ns,1
-hru_layer_1ghz,power_mw,39.182
-hru_layer_1ghz,setup_slack_ns,0.02688
-hru_layer_1ghz,synth_cells,14020
-hru_layer_1ghz,timed_endpoints,12958
-hru_layer_1ghz,wire_length_um,105824
