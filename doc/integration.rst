@@ -158,3 +158,61 @@ The unit has 40 chains. Chain ``c`` of layer ``l`` is top chain ``4l + c``
 (0 to 31), chains 32 to 38 are the spine's ``clk`` chains and chain 39 its
 ``pclk`` chain. SDFH flops have only an inverted output, so each chain
 inverts its data at every flop.
+
+1 GHz grade
+-----------
+
+The grade has the unit's ports, pin orders, outline and partition
+abstract, and behaves at its ports as the build with the hit cap. It is
+not signed off yet, because of the flat timing miss below and one slew
+pin at the top. ``make grade-views`` writes its
+hand-off views under ``build/grade/src/build/handoff``, with the same
+contents as the release's. The port budgets at the top are the release's
+in ns:
+
+==================  ======  =========  ======================================
+Ports               Clock   Budget     Meaning
+==================  ======  =========  ======================================
+``hit_*`` in        clk     555 ps     input delay
+``road_*`` in       clk     445 ps     input delay
+``trk_*`` out       clk     500 ps     output delay
+``trk_ready`` in    clk     555 ps     input delay
+``hit_ready``,      clk     500 ps     output delay
+``road_ready`` out
+``scan_*``,         clk     50 ps in   held still in ``func``
+``test_mode``               ``func``
+``apb_*``           pclk    4 ns       input and output delay
+==================  ======  =========  ======================================
+
+The partition's budgets are split again for 1.000 ns:
+
+=======================  ==========  ==========  ==========  ==========
+Ports                    Input max   Input min   Output max  Output min
+=======================  ==========  ==========  ==========  ==========
+All ports, ``func``      580 ps      -30 ps      560 ps      -110 ps
+All ports, ``shift``     4 ns        -30 ps      4 ns        -110 ps
+=======================  ==========  ==========  ==========  ==========
+
+The grade's insertion delay, measured on the extracted layout of run A4
+(``make hru-clocks`` in the grade's copy), is 544.1 ps at SS and 330.9 ps
+at FF on ``clk``, and 94.1 ps and 55.8 ps on ``pclk``. Every interface's
+port registers lie within 27.1 ps of the mean.
+
+Flat timing of run A4 with partition run A1b passes ``shift`` at SS and
+FF and ``func`` at FF, and fails ``func`` at SS:
+
+==========================  =====================
+Figure                      Grade (A1b in A4)
+==========================  =====================
+Whole unit, setup at SS     -10.6 ps (func)
+Whole unit, hold at SS      +2.1 ps
+Whole unit, hold at FF      +7.2 ps
+Boundary paths, setup, SS   -10.6 ps
+Boundary paths, hold, FF    +74.9 ps
+Unconstrained endpoints     0
+==========================  =====================
+
+The miss is ``resp_ready`` into the partitions of the top row, whose spine
+side takes 668.7 ps (``u_layer0``) and 608.8 ps (``u_layer4``) of the
+580 ps budget, and the partition side of the scan inputs, which is 2.1 to
+11.1 ps over its 385 ps in every copy.

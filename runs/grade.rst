@@ -97,3 +97,99 @@ clock, and the output lost those picoseconds again. Run A4 gives the
 track port its own select registers and holds every merge register in the
 fan-in of a ``trk_`` output in rows beside the south pins, so that each
 lane crosses the spine once, inside a register-to-register path.
+
+Run A4: the top, routed and signed off
+--------------------------------------
+
+Run A4 (commit 85c19b8, in a clone holding A1b's partition) built the top
+with the track port's registers in rows beside the south pins. Its first
+gate at global route missed the port hold floor by 0.2 ps on
+``hit_eoe[1]``, because legalizing and routing the hold buffers moved the
+path by 3 ps after the repair, so the stage runs the hold repair twice and
+was run again from the balanced tree. The gate then passed, and detailed
+routing took 58 minutes and left no router marker.
+
+==================================  ==========  ==========  ==========
+Figure                              A3 at GRT   A4 at GRT   A4 routed
+==================================  ==========  ==========  ==========
+Setup, whole top, SS                +10.1 ps    +30.2 ps    +7.5 ps
+Setup, paths from the ports         +36.1 ps    +35.5 ps
+Setup, paths to the ports           -5.1 ps     +35.7 ps
+Setup, into the partitions          +51.0 ps    +116.8 ps
+Hold, paths from the ports (FF)     +21.7 ps    +26.2 ps
+Hold, whole top, FF                 +15.0 ps    +15.0 ps    +5.1 ps
+==================================  ==========  ==========  ==========
+
+Routing took 28 ps from the worst port path, the closing-word compare from
+``road_data[89]`` to ``close_mask[0]`` (+35.5 ps at global route, +7.5 ps
+routed), close to the 35 ps that the release lost on ``trk_ready``. The
+routed change found nothing to swap.
+
+The sign-off command ends in SIGNOFF OPEN. Every check passes except
+``electrical``, which lists one pin::
+
+    fail slew/func/SS: 1 pins over; worst output7740/A 0.3639 ns (at most 0.32)
+
+The pin is the port buffer of ``scan_out[11]``, 137 um of top-level wire
+from ``u_layer2``'s ``scan_out[3]``. The routed change can swap only the
+top's own cells, and the driver is the partition's pin, so the net needs a
+repeater. Global route repaired slew with a 20% margin and did not buffer
+the net, so its estimate was more than 40% short of the extraction. The
+pin stands in ``signoff/pending``.
+
+=================================  ==========================================
+Sign-off figure (A4 top)           Result
+=================================  ==========================================
+Setup at SS, hold                  +8.4 ps, +1.7 ps
+Power on the workload              325.9 mW
+Static drop                        VDD 1.11%, VSS 1.47% (limit 1.5%), worst
+                                   at the spine's north clock trunk beside
+                                   the keep-out
+DRC, LVS, routing                  pass
+Port registers off their mean      27.1 ps at worst (``make hru-clocks``)
+Insertion delay of ``clk``         544.1 ps SS, 330.9 ps FF
+=================================  ==========================================
+
+Hold buffers by class (``scripts/hold_buffers.tcl``), against release run
+U3:
+
+==========================  ======  ======  =====  =====
+Class                       U3 top  A4 top  U3     A1b
+                                            part.  part.
+==========================  ======  ======  =====  =====
+Port paths                  455     634     701    749
+Scan hops, one clock leaf   8       34      145    137
+Scan hops, two leaves       483     477     164    169
+Functional                  146     133     97     98
+All                         1,092   1,278   1,107  1,153
+==========================  ======  ======  =====  =====
+
+The top's port class grew by 179, because the gate asks port paths for
+24 ps of hold at global route where the release asked 15 ps.
+
+Flat timing of A1b inside A4 (``make flat-timing`` in the grade's copy)
+fails one of eight sessions, ``func`` at SS:
+
+* The whole unit misses setup by 10.6 ps, from lane 0's ready register to
+  ``u_layer0``'s ``resp_ready``. In the release ``resp_ready`` was a
+  register held beside the partition's pin. In the grade it is the
+  selected one of a pair, the placement step that holds launch registers
+  beside partition pins does not trace through the selecting gate, and the
+  gate sat 273 ps of wire away from the pin. The spine side takes 668.7 ps
+  of its 580 ps share at ``u_layer0`` and 608.8 ps at ``u_layer4``.
+* Every partition's side of a scan input exceeds its 385 ps share by
+  2.1 to 11.1 ps, because the partition's scan inputs carry the hold
+  buffers of a tighter budget and the top's clock derate falls on the
+  partition's side.
+
+``shift`` at SS and FF and ``func`` at FF pass, and boundary hold holds at
+every corner (+74.9 ps FF). The scan shift simulation passes through the
+partition's 4 chains and the top's 40, the clock arrival check and the
+floorplan and SLVT checks pass, and ``make views`` in the grade's copy
+writes the hand-off views.
+
+What fixes the two flat misses is known but was not run: hold the
+``resp_ready`` pairs and their selecting gate beside each partition's pin,
+as the launch registers are, and give the partition's scan inputs a budget
+of their own (the spine side took at most 419 ps of 580 ps). Both need a
+new top layout, the second also a new partition sign-off.

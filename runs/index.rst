@@ -82,6 +82,60 @@ R6     partition, routed from      +65.7       0         +10.6   0          0 ro
        sign-off PASS (in a clone)
 =====  ==========================  ==========  ========  ======  =========  ========  =====  ===============
 
+1 GHz grade runs
+----------------
+
+=====  ==========================  ==========  ========  ======  =========  ========  =====  ===============
+Run    Level and stage reached     WNS (ps)    TNS (ps)  Hold    Overflow   DRC       Util   Cell area
+                                                         (ps)                                (um2)
+=====  ==========================  ==========  ========  ======  =========  ========  =====  ===============
+A0     release run U3's routed     -91.0       -2,519    +8.2    n/a        n/a       42.8%  2,346
+       partition with the hit
+       cap, timed at 1.000 ns
+A0     U3's routed top with the    -63.2       -17,241   +10.0   n/a        n/a       n/a    spine 5,141
+       hit cap at 1.000 ns
+A1     grade partition, routed,    +28.9       0         +5.5    0          0 router  43.0%  2,381
+       GDS; sign-off FAIL                                                   markers,
+       (slew, record)                                                       DRC 0
+A1b    A1's tree routed again      +26.9       0         +5.8    0          0 router  43.0%  2,386
+       with a slew margin;                                                  markers,
+       sign-off PASS                                                        DRC 0
+A2     grade top on A1's views,    +13.8 at    0         +15.0   0          not       n/a    not
+       first RTL change; stopped   global                                   measured         measured
+       in detailed routing         route
+A3     grade top, final RTL        -5.1 at     -8.8      +15.0   0          not run   n/a    not
+       change; stopped by the      global                                                    measured
+       routing gate                route
+A4     grade top on A1b, port      +8.4        0         +1.7    0          0 router  n/a    spine 5,602
+       registers held south;                                                markers,
+       routed, GDS; sign-off                                                DRC 0
+       OPEN (one slew pin)
+=====  ==========================  ==========  ========  ======  =========  ========  =====  ===============
+
+=====  ===========================================  =================================
+Run    Command                                      Result
+=====  ===========================================  =================================
+B3     ``make grade-bench`` on the final RTL        16 of 16 items pass; 6.307 hits
+       change (commit 2e4a0c9)                      a cycle, road latency 10
+D1     ``make grade-lockstep`` (commit 2e4a0c9)     12 of 12 runs identical at every
+                                                    port in every cycle
+D2     ``LOCKSTEP_FAULT=flip tests/lockstep.sh``    0 of 12 pass, exit 1, as it must
+P2     ``make proofs`` in the grade's copy          port enable and north enable
+                                                    proved; undecided (a failure)
+                                                    with ``layer_up`` taken out of
+                                                    the north enable
+F2     ``make fourstate`` in the grade's copy       no control output unknown after
+                                                    reset
+S6     scan shift of A1b and A4                     4 and 40 chains, no wrong bit
+X7     ``make flat-timing`` of A1b inside A4        1 of 8 sessions fails: func SS,
+                                                    unit -10.6 ps on ``resp_ready``,
+                                                    scan inputs' partition side up
+                                                    to 11.1 ps over
+V2     ``make views`` in the grade's copy on A4     both levels' hand-off written
+C8     ``.ci/run`` on a clean clone of commit       6 passed, 0 failed in 15 minutes
+       55a7d1c, empty ``HOME``                      (grade steps 4.5 minutes)
+=====  ===========================================  =================================
+
 Function runs
 -------------
 
@@ -221,6 +275,7 @@ Records
 * The last two misses: ``trk_ready`` and the scan inputs' hold share (runs
   T8, R6 and X6)
 * Release runs (U1, U2 and U3)
+* The 1 GHz grade (runs A0 to A4)
 
 The pictures in ``images/`` are drawn by ``make pictures``: the placed
 ones (``scripts/layout_picture.tcl``) from the stitched databases of

@@ -281,3 +281,27 @@ documents (run K1). Each ended in SIGNOFF PASS:
    SIGNOFF PASS hru: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF PASS hru_layer_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS hru_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Release 1.0 beside the 1 GHz grade
+----------------------------------
+
+The 1 GHz grade leaves release 1.0's design files as they are, so ``make
+signoff`` still rebuilds and signs off both 1.0 builds. Against commit
+67777bb, the release's RTL, constraints, flow scripts, scripts, tests,
+bench, patches and sign-off configurations differ only by new files and
+by the ``Makefile``'s two include lines and one more CI step::
+
+    $ git diff --stat 67777bb -- rtl flow/hru flow/hru_layer flow/common flow/*.mk scripts tests tb model \
+        eco design.json designs signoff/hru.toml signoff/hru_layer.toml signoff/hru_eco.toml \
+        signoff/hru_layer_eco.toml signoff/hru.limits.toml signoff/hru_layer.limits.toml Makefile .ci
+     Makefile              |   4 +-
+     flow/grade.mk         | 206 ++++++++++++++++++++++++++++++++++++++++++++++++++
+     tests/lockstep.mk     |   7 ++
+     tests/lockstep.sh     | 185 +++++++++++++++++++++++++++++++++++++++++++++
+     tests/lockstep_top.sv | 170 +++++++++++++++++++++++++++++++++++++++++
+     5 files changed, 571 insertions(+), 1 deletion(-)
+
+The grade's own files (``grade/``, the ``*_1ghz`` configurations and
+limits) and the records are not part of the 1.0 build. No release run of
+1.0 was made after these changes, and CI run C8 on commit 55a7d1c passed
+the 1.0 steps with the grade's.

@@ -23,6 +23,11 @@ open, also ends in SIGNOFF PASS at all four configurations (run K1).
 Release 1.0 is the hand-off of both builds that `make views` writes from
 that commit (see Release 1.0 below).
 
+A 1 GHz grade of the unit with the hit cap (release 1.1) is built and laid
+out at both levels, but it is not signed off. Its partition ends in SIGNOFF
+PASS, its top in SIGNOFF OPEN on one slew pin, and flat timing of the unit
+misses by 10.6 ps (see Release 1.1 below).
+
 ## Targets and results
 
 Figures come from release run U3 (commit 67777bb) unless the last column
@@ -113,6 +118,76 @@ come from the kit's Liberty views, so every figure that includes them
 (macro power, the memories' paths) is an estimate until the chip's real
 memories replace them.
 
+## Release 1.1: the 1 GHz grade
+
+The grade runs `clk` at 1.000 ns on release 1.0's floorplan, outline,
+pins, partitions and memories, with the hit cap, and behaves at every port
+cycle for cycle as the 1.0 build with the hit cap. Its partition and top
+are built from RTL to GDS as a design of their own, in a copy of the
+project that `make grade-source` writes to `build/grade/src` with the hit
+cap's patches and the grade's own (`grade/rtl.patch`, `grade/flow.patch`)
+applied. They are signed off under `signoff/hru_layer_1ghz.toml` and
+`signoff/hru_1ghz.toml`. The specification's section 1 GHz grade says
+where the 111 ps went and what changed: new partition budgets (580 ps in,
+560 ps out), `trk_ready` registered beside its pin with every register
+that depends on a take kept for both outcomes, the link and road inputs
+and the north ports' enable restructured inside their stages, the track
+port's registers held beside its pins, and bumps on a 34.56 um pitch.
+
+Release 1.0's design files are unchanged: against commit 67777bb the RTL,
+constraints, flow scripts, bench and 1.0 sign-off configurations are the
+same, and the changes are new files (`flow/grade.mk`, `grade/`,
+`tests/lockstep*`, the grade's sign-off configurations), two include lines
+and one CI step in the `Makefile`, and rows in `runs/signoff.csv` and
+`signoff/pending`.
+
+Figures come from partition run A1b (commit 50f0347) and top run A4
+(commit 85c19b8), both made in clones, the top on A1b's partition.
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Core clock, partition, routed and extracted | 1.000 ns at SS | setup +26.9 ps (SS), hold +5.8 ps (FF), SIGNOFF PASS | A1b |
+| Core clock, top, routed and extracted | 1.000 ns at SS | setup +8.4 ps (SS), hold +1.7 ps; SIGNOFF OPEN on one pin's slew (363.9 ps against 320 ps) | A4 |
+| Flat timing of the unit, both modes, SS and FF | no violation, each side within its share | 1 of 8 sessions fails (func, SS): unit setup -10.6 ps on `resp_ready` into `u_layer0`; scan inputs' partition side 2.1 to 11.1 ps over its share | A4 |
+| Ports cycle for cycle as the 1.0 build with the hit cap | every port, every cycle | 12 of 12 bench runs identical (`make grade-lockstep`) | D1 |
+| Sustained workload, four active walkers | at least 6 hits a cycle | 6.307 | A4 |
+| Road latency, no contention | at most 13 cycles | 10 | A4 |
+| Partition utilization | 50% | 43.0% | A1b |
+| SLVT share, each level | at most 25% | 0.4% partition, 0.5% top | A1b, A4 |
+| Coverage | 90% of lines and branches | top 99.7% and 99.7%, partition 100% and 100% | A4, A1b |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; partition 29 of 30, 20 of 20 | A4, A1b |
+| Static IR drop | 0.5% partition, 1.5% top | partition 0.34%, top 1.47% (VSS) | A1b, A4 |
+| Port registers off their mean clock arrival | at most 30 ps | top 27.1 ps | A4 |
+| Hold buffers | none planned | partition 1,153, top 1,278 (port 634, scan 511, functional 133) | A1b, A4 |
+| Routing, DRC and LVS | clean | no router marker, DRC and LVS pass at both levels | A1b, A4 |
+| Scan shift, every chain | no wrong bit | the partition's 4 chains and the top's 40 | A4 |
+| Power on the workload | none set | partition 39.2 mW, top 325.9 mW | A1b, A4 |
+
+Closed: the plan from the release's databases (`make grade-plan`), the
+grade's specification, its review and the fixes it found, the RTL change
+and its lockstep against the hit cap and proof of the north enable, the
+bench, coverage and mutants on the grade, the partition's sign-off, the
+top's layout with every check but one slew pin, the clock arrival, scan,
+floorplan and SLVT checks, the four-state simulation and the hand-off
+views.
+
+Open, with their rows in `signoff/pending` or below:
+
+* The top's slew pin: the port buffer of `scan_out[11]` sits at the end of
+  137 um of wire from a partition pin and needs a repeater.
+* Flat timing at SS: `resp_ready` is now a selected pair, and the step
+  that holds launch registers beside the partitions' pins does not reach
+  it, so it crosses 273 ps of wire. The scan inputs' partition side needs
+  a budget of its own.
+* `make signoff-1ghz` from a clean checkout, which builds and judges both
+  levels and runs every own check in four phases, was not run. Runs A1b
+  and A4 ran the same rules step by step in clones.
+* The partition's utilization is 43.0%, as in release 1.0.
+
+`make grade-lockstep`, `make grade-bench` and the grade's partition
+through placement with its early sign-off run in CI (`make grade-ci`,
+about 4.5 minutes of the 15).
+
 ## RTL freeze
 
 The RTL is frozen as it stands in commit 7b47a69, where it last changed:
@@ -166,6 +241,11 @@ You need these tools on the machine:
 | `make signoff` | all of the above from a clean checkout, with a count of the steps that pass |
 | `make ci` | what CI runs (`.ci/run`) |
 | `make pictures` | the layout pictures under `runs/images` |
+| `make grade-source` | the 1 GHz grade's patched copy under `build/grade/src` |
+| `make grade-plan` | release 1.0's routed databases timed at 1.000 ns, failing paths by class |
+| `make grade-lockstep`, `make grade-bench` | the grade against the hit cap build at every port, and the bench on the grade |
+| `make signoff-1ghz` | the grade from RTL to GDS at both levels, the sign-off command and every own check |
+| `make grade-pictures` | the grade's layout pictures under `runs/images` |
 
 The top's detailed routing runs at 12 threads and every other stage at 4
 or 8, and each stage repeats exactly only at its own thread count. The
