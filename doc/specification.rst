@@ -661,8 +661,8 @@ request and configuration data took, and 52 ps over 353 ps on outputs.
 driver and load, it took 406 ps of the release's 315 ps, so it starts 21 ps
 short of the new 385 ps, and it is left to placement and repair at the new
 budget, as are the table address path (-45.8 ps) and the walker path
-(-9.7 ps). Partition run A1 closed all three, with the partition at
-+28.9 ps setup at sign-off. Hold does not depend on the period, so the
+(-9.7 ps). Partition runs A1 and A1b closed all three, and A1b signs off
+at +26.9 ps setup. Hold does not depend on the period, so the
 hold budgets stay.
 
 Port changes
@@ -711,4 +711,8 @@ the top of run U3 with each partition at 39.3 mW, the release's bumps on a
 feeds each rail from bumps on a 34.56 um pitch, four M9 strap pitches,
 which gives 1.12% on the same database. Feeding every M9 strap every
 8.64 um gives 0.92%, so most of the drop lies below M9, and bumps at the
-denser pitch leave 0.38% of margin without widening any strap.
+denser pitch leave 0.38% of margin without widening any strap. On the
+grade's own top (run A4) the drop is 1.11% on VDD and 1.47% on VSS. The
+worst point is no longer a partition but the spine's north clock trunk
+beside the keep-out, where no M7 strap passes and the trunk buffers draw
+the most current.
