@@ -126,7 +126,7 @@ cycle for cycle as the 1.0 build with the hit cap. Its partition and top
 are built from RTL to GDS as a design of their own, in a copy of the
 project that `make grade-source` writes to `build/grade/src` with the hit
 cap's patches and the grade's own (`grade/rtl.patch`, `grade/flow.patch`)
-applied. They are signed off under `signoff/hru_layer_1ghz.toml` and
+applied. They are judged under `signoff/hru_layer_1ghz.toml` and
 `signoff/hru_1ghz.toml`. The specification's section 1 GHz grade says
 where the 111 ps went and what changed: new partition budgets (580 ps in,
 560 ps out), `trk_ready` registered beside its pin with every register
