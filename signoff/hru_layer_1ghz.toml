@@ -37,7 +37,17 @@ reason = "scan flops and chains are added at placement, and scan_mode only opens
 # Partition budgets at 1.000 ns, one set for all eight copies in both orientations
 # The spine side of a partition input took up to 538 ps and the partition side up to 391 ps when the release's
 # routed unit was timed flat at 1.000 ns, and 437 ps and 353 ps for outputs. The hold budgets are the release's,
-# since hold does not depend on the period.
+# since hold does not depend on the period. The scan inputs take 480 ps, which leaves the partition 100 ps more of
+# them: flat timing of the grade's unit (run A4) put the partition's side of a scan input 2 to 11 ps over its share
+# while the spine side took at most 419 ps. Their entry comes first, since the first entry that matches binds.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [-0.03, 0.48]
+output_ns = [-0.11, 0.56]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
