@@ -9,8 +9,9 @@ reading of the plan against the requirements added cases 13 to 16. Rows
 made against the requirements and that section alone. Rows 28 to 39 are
 findings on the routed layouts and their fixes. Rows 40 to 46 come from a
 review of the 1 GHz grade's section of the specification and its patches,
-made against the requirements and those alone, and rows 47 to 50 are the
-grade's cases that the plan asked to be shown. The
+made against the requirements and those alone, rows 47 to 50 are the
+grade's cases that the plan asked to be shown, and rows 51 to 53 are
+findings on the grade's routed layouts and their fixes. The
 table keeps every finding, its failing case, the fix, and the test or run
 that covers it. Bench runs are named by their plusargs (see Test plan).
 
@@ -557,3 +558,37 @@ that covers it. Bench runs are named by their plusargs (see Test plan).
        may not take setup below the port floor, and the routing gate stops
        on less than 24 ps of hold on a port path.
      - Hold buffers by class and hold at FF of runs A1b and A4
+   * - 51
+     - ``resp_ready`` crosses the spine after its pick
+     - high
+     - In the grade, ``resp_ready`` is picked from a register pair by two
+       gates, which the step that holds launch registers beside the
+       partitions' pins does not trace. The pick sat 273 ps of wire from
+       ``u_layer0``'s pin, the spine side took 668.7 ps of 580 ps, and the
+       unit missed setup by 10.6 ps in flat timing (run A4).
+     - Each partition input driven by at most eight gates that start only
+       at registers gets its own copy of the gates and of the shared
+       registers, and the pair and the gates are held beside the pin.
+     - Placement of run A5 (eight inputs found); flat timing of run A6
+   * - 52
+     - The partition's scan inputs exceed their share at 1 GHz
+     - medium
+     - The scan inputs' paths inside the partition carry the hold buffers
+       of the -30 ps budget, and the derate on the top's tree falls on the
+       partition's side, which came out 2.1 to 11.1 ps over its 385 ps in
+       every copy (run A4). The spine side took at most 419 ps of 580 ps.
+     - The scan inputs take a ``func`` budget of 480 ps, which gives the
+       partition 100 ps more.
+     - Partition sign-off of run A5 (PASS, setup +36.5 ps); flat timing of
+       run A6
+   * - 53
+     - A partition's scan output breaks the slew limit at the top
+     - medium
+     - The 137 um net from ``u_layer2``'s ``scan_out[3]`` to its port
+       buffer read 363.9 ps at sign-off against 320 ps, where global route
+       estimated less than 256 ps and left it unbuffered (run A4).
+     - Not fixed. A wire length limit of 100 um at global route buffered
+       938 nets and overflowed the route (run A5), so it was taken out. A
+       repeater on that net, placed by the flow or by an ECO on the routed
+       top, was not tried.
+     - Listed in ``signoff/pending``

@@ -189,7 +189,8 @@ The partition's budgets are split again for 1.000 ns:
 =======================  ==========  ==========  ==========  ==========
 Ports                    Input max   Input min   Output max  Output min
 =======================  ==========  ==========  ==========  ==========
-All ports, ``func``      580 ps      -30 ps      560 ps      -110 ps
+Other ports, ``func``    580 ps      -30 ps      560 ps      -110 ps
+``scan_in``, ``func``    480 ps      -30 ps      n/a         n/a
 All ports, ``shift``     4 ns        -30 ps      4 ns        -110 ps
 =======================  ==========  ==========  ==========  ==========
 

@@ -645,8 +645,10 @@ Item                                   1.0        Grade
 =====================================  =========  =========
 Period of ``clk``                      1,111 ps   1,000 ps
 Partition input delay, all ports       650 ps     580 ps
+Partition input delay, scan inputs     650 ps     480 ps
 Partition output delay, all ports      650 ps     560 ps
 Partition side of an input             426 ps     385 ps
+Partition side of a scan input         426 ps     485 ps
 Partition side of an output            426 ps     405 ps
 Partition hold budgets                 -30 ps,    the same
                                        -110 ps
@@ -664,6 +666,13 @@ budget, as are the table address path (-45.8 ps) and the walker path
 (-9.7 ps). Partition runs A1 and A1b closed all three, and A1b signs off
 at +26.9 ps setup. Hold does not depend on the period, so the
 hold budgets stay.
+
+The scan inputs take a budget of their own in ``func``. Inside the
+partition their paths run through the hold buffers that the -30 ps budget
+asks for, and flat timing of run A4 put the partition's side of every
+scan input 2.1 to 11.1 ps over its 385 ps, while the spine's side took at
+most 419 ps of its 580 ps. At 480 ps the spine keeps 61 ps over that, and
+the partition gains 100 ps.
 
 Port changes
 ^^^^^^^^^^^^
@@ -700,6 +709,26 @@ stage, so no cycle is added on the road path or in either loop:
   after any start state, and they are equal in every cycle of every bench
   run. On silicon the two synchronizers can resolve a falling ``rst_n`` a
   cycle apart, and the gate of ``rst_n`` on the ports covers that cycle.
+
+Boundary placement at 1 GHz
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The top holds each partition's launch registers beside its pins, but
+``resp_ready`` is now picked from a pair by two gates, and the step that
+finds those registers does not trace through gates. In run A4 the pick sat
+273 ps of wire from ``u_layer0``'s pin, and the spine's side of that input
+took 668.7 ps of its 580 ps. The grade's placement therefore gives every
+partition input that is driven by at most eight gates, starting only at
+registers, its own copy of those gates and of the registers that they
+share with other logic. The registers read by the gates alone and the gates
+are held in a row beside the pin while the rest of the spine is placed.
+The lane's copy of the ``trk_ready`` register stays free, so the placer
+puts it between the port and the pick.
+
+Global route also buffers every top net longer than 100 um. In run A4 the
+137 um net from ``u_layer2``'s ``scan_out[3]`` to its port buffer read
+363.9 ps of slew at sign-off against 320 ps, where global route had
+estimated less than 256 ps and left it unbuffered.
 
 Power grid at 1 GHz
 ^^^^^^^^^^^^^^^^^^^

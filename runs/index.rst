@@ -110,6 +110,15 @@ A4     grade top on A1b, port      +8.4        0         +1.7    0          0 ro
        registers held south;                                                markers,
        routed, GDS; sign-off                                                DRC 0
        OPEN (one slew pin)
+A5     ``make signoff-1ghz``,      +36.5       0         +5.8    0          0 router  43.0%  2,386
+       partition; sign-off PASS                                             markers,
+                                                                            DRC 0
+A5     top, stopped at global      not         not       not     GRT-0116   not run   n/a    not
+       route (1,021 wire length    measured    measured  measured                            measured
+       buffers)
+A6     A5's top from the tree,     +35.0 at    0         +27.1   0          see       n/a    see
+       gate missed by under        global                at                   record           record
+       0.1 ps, routed past it      route                 GRT
 =====  ==========================  ==========  ========  ======  =========  ========  =====  ===============
 
 =====  ===========================================  =================================
@@ -134,6 +143,13 @@ X7     ``make flat-timing`` of A1b inside A4        1 of 8 sessions fails: func 
 V2     ``make views`` in the grade's copy on A4     both levels' hand-off written
 C8     ``.ci/run`` on a clean clone of commit       6 passed, 0 failed in 15 minutes
        55a7d1c, empty ``HOME``                      (grade steps 4.5 minutes)
+C9     ``.ci/run`` on a clean clone of commit       6 passed, 0 failed in 28 minutes;
+       7dc2f03, empty ``HOME``, beside run A5       a first try failed ``mutants``
+                                                    on a precompiled header, because
+                                                    a second CI run had been started
+                                                    in the same folder
+C10    ``.ci/run`` on a clean clone of commit       6 passed, 0 failed in 27 minutes,
+       60cee23, empty ``HOME``, beside run A6       beside A6's global route
 =====  ===========================================  =================================
 
 Function runs
@@ -275,7 +291,7 @@ Records
 * The last two misses: ``trk_ready`` and the scan inputs' hold share (runs
   T8, R6 and X6)
 * Release runs (U1, U2 and U3)
-* The 1 GHz grade (runs A0 to A4)
+* The 1 GHz grade (runs A0 to A6)
 
 The pictures in ``images/`` are drawn by ``make pictures``: the placed
 ones (``scripts/layout_picture.tcl``) from the stitched databases of

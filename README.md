@@ -142,11 +142,15 @@ and one CI step in the `Makefile`, and rows in `runs/signoff.csv` and
 `signoff/pending`.
 
 Figures come from partition run A1b (commit 50f0347) and top run A4
-(commit 85c19b8), both made in clones, the top on A1b's partition.
+(commit 85c19b8), both made in clones, the top on A1b's partition, unless
+the last column names another run. `make signoff-1ghz` was run once from a
+clean clone (run A5, commit 55146d4). Its partition passed with the
+grade's own scan budget, and its top stopped at global route, where a
+wire length limit meant for one net overflowed the route.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, partition, routed and extracted | 1.000 ns at SS | setup +26.9 ps (SS), hold +5.8 ps (FF), SIGNOFF PASS | A1b |
+| Core clock, partition, routed and extracted | 1.000 ns at SS | setup +36.5 ps (SS), hold +5.8 ps (FF), SIGNOFF PASS | A5 |
 | Core clock, top, routed and extracted | 1.000 ns at SS | setup +8.4 ps (SS), hold +1.7 ps; SIGNOFF OPEN on one pin's slew (363.9 ps against 320 ps) | A4 |
 | Flat timing of the unit, both modes, SS and FF | no violation, each side within its share | 1 of 8 sessions fails (func, SS): unit setup -10.6 ps on `resp_ready` into `u_layer0`; scan inputs' partition side 2.1 to 11.1 ps over its share | A4 |
 | Ports cycle for cycle as the 1.0 build with the hit cap | every port, every cycle | 12 of 12 bench runs identical (`make grade-lockstep`) | D1 |
