@@ -271,3 +271,10 @@ arrives 1,086.6 ps after the clock edge, 416 ps after its launch register's
 clock, which the clock balance stage delays to 670 ps as it does every
 ``trk_ready`` capture register. The pick and its pair sit beside the pin,
 and two buffers carry the select across the spine.
+
+Detailed routing of A6 started from that database and had reached its
+third pass (2,113 violations left at 80% of it, after 16,795 and 2,980)
+when the session's time ran out, about 1 hour 50 minutes after it started.
+The routed top, its sign-off, flat timing, the clock arrival check, scan
+shift and views of A6 were therefore not run, and the top's figures in the
+README remain run A4's.

@@ -25,8 +25,10 @@ that commit (see Release 1.0 below).
 
 A 1 GHz grade of the unit with the hit cap (release 1.1) is built and laid
 out at both levels, but it is not signed off. Its partition ends in SIGNOFF
-PASS, its top in SIGNOFF OPEN on one slew pin, and flat timing of the unit
-misses by 10.6 ps (see Release 1.1 below).
+PASS (run A5), its last signed top in SIGNOFF OPEN on one slew pin (run
+A4), and flat timing of that unit misses by 10.6 ps. The fixes for flat
+timing are in the flow, but the top that carries them had not finished
+routing (see Release 1.1 below).
 
 ## Targets and results
 
@@ -178,19 +180,28 @@ views.
 Open, with their rows in `signoff/pending` or below:
 
 * The top's slew pin: the port buffer of `scan_out[11]` sits at the end of
-  137 um of wire from a partition pin and needs a repeater.
-* Flat timing at SS: `resp_ready` is now a selected pair, and the step
-  that holds launch registers beside the partitions' pins does not reach
-  it, so it crosses 273 ps of wire. The scan inputs' partition side needs
-  a budget of its own.
-* `make signoff-1ghz` from a clean checkout, which builds and judges both
-  levels and runs every own check in four phases, was not run. Runs A1b
-  and A4 ran the same rules step by step in clones.
+  137 um of wire from a partition pin and needs a repeater. A 100 um wire
+  length limit at global route buffered 938 nets and overflowed the route
+  (run A5), so it was taken out. An ECO repeater was not tried.
+* Flat timing at SS (run A4's figures). The fixes are in the flow: each
+  partition input picked from a register pair gets its own pick beside the
+  pin, and the partition's scan inputs take a budget of 480 ps. The
+  partition signs off with the new budget (A5, setup +36.5 ps), and at
+  global route of run A6 every `resp_ready` keeps at least 190.7 ps
+  against the partition's view. A6's detailed route had not ended when
+  this release was written, so flat timing of the fixed unit was not run.
+* `make signoff-1ghz` from a clean checkout was run once (A5). Its
+  partition passed, and its top stopped at global route on the wire length
+  limit. With the limit taken out (run A6), the routing gate stops the top
+  0.01 ps under its 35 ps port floor on one input. A6 was routed past the
+  gate by hand, which the committed flow does not do, so a clean
+  `make signoff-1ghz` of this commit stops at that gate.
 * The partition's utilization is 43.0%, as in release 1.0.
 
 `make grade-lockstep`, `make grade-bench` and the grade's partition
 through placement with its early sign-off run in CI (`make grade-ci`,
-about 4.5 minutes of the 15).
+about 4.5 minutes of the 15 on an idle machine, run C8; 27 and 28 minutes
+in all beside the grade's layout, runs C9 and C10).
 
 ## RTL freeze
 
