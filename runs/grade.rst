@@ -274,7 +274,7 @@ and two buffers carry the select across the spine.
 
 Detailed routing of A6 started from that database and had reached its
 third pass (2,113 violations left at 80% of it, after 16,795 and 2,980)
-when the session's time ran out, about 1 hour 50 minutes after it started.
-The routed top, its sign-off, flat timing, the clock arrival check, scan
+when it was stopped, about 1 hour 50 minutes after it started, so that
+the records could land. The routed top, its sign-off, flat timing, the clock arrival check, scan
 shift and views of A6 were therefore not run, and the top's figures in the
 README remain run A4's.
