@@ -725,10 +725,16 @@ are held in a row beside the pin while the rest of the spine is placed.
 The lane's copy of the ``trk_ready`` register stays free, so the placer
 puts it between the port and the pick.
 
-Global route also buffers every top net longer than 100 um. In run A4 the
-137 um net from ``u_layer2``'s ``scan_out[3]`` to its port buffer read
-363.9 ps of slew at sign-off against 320 ps, where global route had
-estimated less than 256 ps and left it unbuffered.
+Global route puts a repeater halfway along every top net from a
+partition's output pin whose load lies more than 100 um from the pin. In
+run A4 the 137 um net from ``u_layer2``'s ``scan_out[3]`` to its port
+buffer read 363.9 ps of slew at sign-off against 320 ps, where global
+route had estimated less than 256 ps and left it unbuffered. A wire length
+limit on every top net buffered 938 nets and overflowed the route (run
+A5), so the repeaters are kept to these nets, eight in run A7. The same
+stage ends with a setup repair in which the registers that capture the
+inputs keep 3 ps more than the port floor, because legalizing the hold
+buffers took an input's path from 35.01 ps to 34.98 ps (run A6).
 
 Power grid at 1 GHz
 ^^^^^^^^^^^^^^^^^^^
