@@ -587,8 +587,9 @@ that covers it. Bench runs are named by their plusargs (see Test plan).
      - The 137 um net from ``u_layer2``'s ``scan_out[3]`` to its port
        buffer read 363.9 ps at sign-off against 320 ps, where global route
        estimated less than 256 ps and left it unbuffered (run A4).
-     - Not fixed. A wire length limit of 100 um at global route buffered
-       938 nets and overflowed the route (run A5), so it was taken out. A
-       repeater on that net, placed by the flow or by an ECO on the routed
-       top, was not tried.
-     - Listed in ``signoff/pending``
+     - A wire length limit of 100 um at global route buffered 938 nets and
+       overflowed the route (run A5), so it was taken out. Global route now
+       puts a repeater halfway along each top net from a partition's output
+       pin whose load lies more than 100 um away: eight nets, the four
+       ``scan_out`` nets of ``u_layer2`` among them, with no overflow.
+     - Global route of run A7; sign-off of the top of run A8

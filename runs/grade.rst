@@ -278,3 +278,60 @@ when it was stopped, about 1 hour 50 minutes after it started, so that
 the records could land. The routed top, its sign-off, flat timing, the clock arrival check, scan
 shift and views of A6 were therefore not run, and the top's figures in the
 README remain run A4's.
+
+Run A7: repeaters and a last input repair at global route
+---------------------------------------------------------
+
+Run A7 continues A5's clone from its balanced tree (``5_1_grt_clock.odb``),
+as A6 did, with the global-route stage of commit 2445e29. The stages
+before it do not read the settings that changed.
+
+A first try kept 3 ps more setup margin on the registers that capture the
+inputs through the whole stage. Counted with ``scan_en`` and
+``test_mode``, which reach every register, that was 8,094 registers, so
+those two were left out (779 registers). The try failed its gate: setup
+repair stopped at +27.8 ps on ``hit_ready[3]``, the reset gate that the
+north synchronizer drives across all eight links, and hold repair, held
+3 ps higher on the input paths, left an input at +20.1 ps of hold::
+
+    Paths from the ports: worst hold slack 20.1 ps (floor 24.0 ps)
+    Paths to the ports: worst setup slack 28.5 ps (floor 35.0 ps)
+
+The committed stage repairs as A6 did, then puts a repeater
+(``BUFx4_ASAP7_75t_L``) halfway along each top net from a partition's
+output pin whose load lies more than 100 um away, and ends with a setup
+repair in which only the 779 input registers keep the 3 ps. It found
+eight nets::
+
+    grt: repeater on resp_token_valid\[0\] from u_layer0/resp_token_valid, pins 143.3 um apart
+    grt: repeater on net7664 from u_layer2/scan_out[2], pins 136.9 um apart
+    grt: repeater on net7665 from u_layer2/scan_out[3], pins 134.9 um apart
+    grt: repeater on net725 from u_layer4/scan_out[1], pins 103.1 um apart
+    grt: repeater on net722 from u_layer4/scan_out[2], pins 103.0 um apart
+    grt: repeater on net719 from u_layer4/scan_out[3], pins 105.5 um apart
+    grt: repeater on net7693 from u_layer2/scan_out[0], pins 135.3 um apart
+    grt: repeater on net7694 from u_layer2/scan_out[1], pins 137.3 um apart
+
+The last repair resized 14 cells, added 2 buffers and swapped the inputs
+of 2 cells, and the incremental route ended without overflow. The gate passed:
+
+==============================  ==========  ==========  ==========
+Figure at global route          A6          A7          Floor
+==============================  ==========  ==========  ==========
+Setup, whole top, SS            +33.7 ps    +35.1 ps    0
+Setup, paths from the ports     +35.0 ps    +38.9 ps    +35 ps
+Setup, paths to the ports       +36.2 ps    +36.2 ps    +35 ps
+Setup, into the partitions      +190.7 ps   +190.7 ps   +35 ps
+Setup, out of the partitions    +297.9 ps   +297.9 ps   +35 ps
+Hold, paths from the ports      +27.1 ps    +27.1 ps    +24 ps
+Hold, whole top, FF             +15.0 ps    +15.0 ps    -5 ps
+==============================  ==========  ==========  ==========
+
+The stage took 12 minutes at 4 threads.
+
+Detailed routing of A7 started from that database beside the partition of
+run A8 and was stopped in its second pass (12,591 violations at 40% of it,
+after 16,730 in the first), 1 hour 27 minutes after it started, so that
+run A8, which builds the same commit from a clean clone, had the machine's
+memory for its own top route (A7's router held 26 GB). A7 has no routed
+figures.

@@ -119,6 +119,10 @@ A5     top, stopped at global      not         not       not     GRT-0116   not 
 A6     A5's top from the tree,     +35.0 at    0         +27.1   0          see       n/a    see
        gate missed by under        global                at                   record           record
        0.1 ps, routed past it      route                 GRT
+A7     A5's top from the tree,     +35.1 at    0         +15.0   0          not run   n/a    not
+       repeaters and last input    global                at                                  measured
+       repair; gate passed;        route                 GRT
+       route stopped for A8
 =====  ==========================  ==========  ========  ======  =========  ========  =====  ===============
 
 =====  ===========================================  =================================
@@ -291,7 +295,7 @@ Records
 * The last two misses: ``trk_ready`` and the scan inputs' hold share (runs
   T8, R6 and X6)
 * Release runs (U1, U2 and U3)
-* The 1 GHz grade (runs A0 to A6)
+* The 1 GHz grade (runs A0 to A8)
 
 The pictures in ``images/`` are drawn by ``make pictures``: the placed
 ones (``scripts/layout_picture.tcl``) from the stitched databases of
