@@ -154,6 +154,8 @@ C9     ``.ci/run`` on a clean clone of commit       6 passed, 0 failed in 28 min
                                                     in the same folder
 C10    ``.ci/run`` on a clean clone of commit       6 passed, 0 failed in 27 minutes,
        60cee23, empty ``HOME``, beside run A6       beside A6's global route
+C11    ``.ci/run`` on a clean clone of commit       6 passed, 0 failed in 29 minutes,
+       d7a29f4, empty ``HOME``, beside run A8       beside A8's top placement
 =====  ===========================================  =================================
 
 Function runs
