@@ -335,3 +335,45 @@ after 16,730 in the first), 1 hour 27 minutes after it started, so that
 run A8, which builds the same commit from a clean clone, had the machine's
 memory for its own top route (A7's router held 26 GB). A7 has no routed
 figures.
+
+Run A8: ``make signoff-1ghz`` of commit 2445e29
+-----------------------------------------------
+
+Run A8 ran ``make signoff-1ghz`` in a clean clone of commit 2445e29 with an
+empty build folder, from 15:53. The partition was built in 74 minutes, to
+its GDS and views, with the same synthesis netlist, placement and sign-off
+figures as run A5 (SIGNOFF PASS, 29 checks, setup +36.5 ps, hold +5.8 ps,
+39.182 mW, record within 2%). The four-state simulation and the proofs
+passed.
+
+While the top was being placed, the command that stopped run A7's layout
+matched this run's top step as well, so that step ended at the clock tree
+stage with a failure, and the steps after it began to build the top
+themselves, side by side. The whole run was stopped four minutes later,
+the top's files from placement on were deleted, and ``make signoff-1ghz``
+was started again in the same clone at 17:33. It reran the partition's
+sign-off (PASS again, the same figures), the four-state simulation and the
+proofs, and built the top from its scanned floorplan (``3_scan.odb``), which
+the first start had written. No file was edited in the clone.
+
+The top's synthesis netlist is the same as run A5's, and placement, the
+clock tree and global route repeat A5 and A7 figure for figure::
+
+    pairs: 8 partition inputs with their own select logic, 24 gates and 8 registers copied, 0 gates removed, 56 cells held beside the pins
+    Corner slow: setup WNS 9.9 TNS 0.0, hold WNS 22.9 TNS 0.0 ps     (after the tree)
+    Paths from the ports: worst setup slack 38.9 ps (floor 35.0 ps)    (global route)
+    Paths from the ports: worst hold slack 27.1 ps (floor 24.0 ps)
+
+Detailed routing started at 18:30 at 12 threads, alone on the machine::
+
+    pass      1      2      3     4     5     6
+    left  16506   3109   2322   463   308   292
+
+The seventh pass had started at 20:53, 2 hours 23 minutes after the
+route began, when this record was written. Each late pass took about 15
+minutes. Run A4's route ended in 58 minutes with no marker; A6 and A8
+left more than 2,000 after their third pass; why they converge so slowly was not
+studied. So the route, the routed change, the top's sign-off, flat timing,
+the clock arrival check, scan shift and the views of A8 had not run, and
+the run ends with the session that started it. The top's figures in the
+README remain run A4's.

@@ -123,6 +123,12 @@ A7     A5's top from the tree,     +35.1 at    0         +15.0   0          not 
        repeaters and last input    global                at                                  measured
        repair; gate passed;        route                 GRT
        route stopped for A8
+A8     ``make signoff-1ghz``,      +36.5       0         +5.8    0          0 router  43.0%  2,386
+       partition; sign-off PASS                                             markers,
+                                                                            DRC 0
+A8     top, gate passed at         +35.1 at    0         +15.0   0          see       n/a    not
+       global route; see record    global                at                   record           measured
+                                   route                 GRT
 =====  ==========================  ==========  ========  ======  =========  ========  =====  ===============
 
 =====  ===========================================  =================================

@@ -25,10 +25,11 @@ that commit (see Release 1.0 below).
 
 A 1 GHz grade of the unit with the hit cap (release 1.1) is built and laid
 out at both levels, but it is not signed off. Its partition ends in SIGNOFF
-PASS (run A5), its last signed top in SIGNOFF OPEN on one slew pin (run
-A4), and flat timing of that unit misses by 10.6 ps. The fixes for flat
-timing are in the flow, but the top that carries them had not finished
-routing (see Release 1.1 below).
+PASS (runs A5 and A8), its last signed top in SIGNOFF OPEN on one slew
+pin (run A4), and flat timing of that unit misses by 10.6 ps. The fixes
+for both are in the flow, and the top that carries them passes its
+routing gate, but no top built so has finished detailed routing yet (see
+Release 1.1 below).
 
 ## Targets and results
 
@@ -145,10 +146,13 @@ and one CI step in the `Makefile`, and rows in `runs/signoff.csv` and
 
 Figures come from partition run A1b (commit 50f0347) and top run A4
 (commit 85c19b8), both made in clones, the top on A1b's partition, unless
-the last column names another run. `make signoff-1ghz` was run once from a
-clean clone (run A5, commit 55146d4). Its partition passed with the
-grade's own scan budget, and its top stopped at global route, where a
-wire length limit meant for one net overflowed the route.
+the last column names another run. `make signoff-1ghz` was run twice
+from a clean clone. In run A5 (commit 55146d4) the partition passed with
+the grade's own scan budget, and the top stopped at global route, where a
+wire length limit meant for one net overflowed the route. In run A8
+(commit 2445e29) the partition passed again with the same figures, and
+the top passed its routing gate and was still in detailed routing when
+this release was written.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -179,23 +183,27 @@ views.
 
 Open, with their rows in `signoff/pending` or below:
 
-* The top's slew pin: the port buffer of `scan_out[11]` sits at the end of
-  137 um of wire from a partition pin and needs a repeater. A 100 um wire
-  length limit at global route buffered 938 nets and overflowed the route
-  (run A5), so it was taken out. An ECO repeater was not tried.
+* The top's slew pin: the port buffer of `scan_out[11]` sat at the end of
+  137 um of wire from a partition pin (run A4). A 100 um wire length limit
+  at global route buffered 938 nets and overflowed the route (run A5).
+  Global route now puts a repeater halfway along each top net from a
+  partition pin longer than 100 um, eight nets with no overflow (runs A7
+  and A8), but no top with them has been routed and signed off yet.
 * Flat timing at SS (run A4's figures). The fixes are in the flow: each
   partition input picked from a register pair gets its own pick beside the
   pin, and the partition's scan inputs take a budget of 480 ps. The
   partition signs off with the new budget (A5, setup +36.5 ps), and at
-  global route of run A6 every `resp_ready` keeps at least 190.7 ps
-  against the partition's view. A6's detailed route had not ended when
-  this release was written, so flat timing of the fixed unit was not run.
-* `make signoff-1ghz` from a clean checkout was run once (A5). Its
-  partition passed, and its top stopped at global route on the wire length
-  limit. With the limit taken out (run A6), the routing gate stops the top
-  0.01 ps under its 35 ps port floor on one input. A6 was routed past the
-  gate by hand, which the committed flow does not do, so a clean
-  `make signoff-1ghz` of this commit stops at that gate.
+  global route of runs A6 to A8 every `resp_ready` keeps at least
+  190.7 ps against the partition's view. No top with these fixes had
+  finished detailed routing when this release was written, so flat timing
+  of the fixed unit was not run.
+* `make signoff-1ghz` from a clean checkout has not yet ended. Run A6's
+  gate stopped the top 0.01 ps under its 35 ps port floor on one input,
+  so global route now ends with a setup repair in which the registers
+  that capture the inputs keep 3 ps more (run A7: +38.9 ps from the ports,
+  +27.1 ps of hold, no overflow). Run A8 of commit 2445e29 repeated those
+  figures and was in detailed routing when this release was written (see
+  `runs/grade.rst`, run A8).
 * The partition's utilization is 43.0%, as in release 1.0.
 
 `make grade-lockstep`, `make grade-bench` and the grade's partition
