@@ -372,8 +372,8 @@ Detailed routing started at 18:30 at 12 threads, alone on the machine::
 The seventh pass had started at 20:53, 2 hours 23 minutes after the
 route began, when this record was written. Each late pass took about 15
 minutes. Run A4's route ended in 58 minutes with no marker; A6 and A8
-left more than 2,000 after their third pass; why they converge so slowly was not
-studied. So the route, the routed change, the top's sign-off, flat timing,
-the clock arrival check, scan shift and the views of A8 had not run, and
-the run ends with the session that started it. The top's figures in the
-README remain run A4's.
+left more than 2,000 after their third pass, and why they converge so
+slowly was not studied. So the route, the routed change, the top's
+sign-off, flat timing, the clock arrival check, scan shift and the views
+of A8 had not run, and the run ends with the session that started it. The
+top's figures in the README remain run A4's.
