@@ -377,3 +377,26 @@ slowly was not studied. So the route, the routed change, the top's
 sign-off, flat timing, the clock arrival check, scan shift and the views
 of A8 had not run, and the run ends with the session that started it. The
 top's figures in the README remain run A4's.
+
+Run A9: ``make signoff-1ghz`` of commit cf2e490
+-----------------------------------------------
+
+Run A9 ran ``make signoff-1ghz`` in a clean clone of commit cf2e490 with an
+empty build folder, on a new machine of the same size, from 21:46. The
+grade's design files are those of run A8 (the commits between them change
+records only). The partition was built in 60 minutes, its detailed route
+in 45 of them, to its GDS and views, with the same figures as runs A5 and
+A8: SIGNOFF PASS with 29 checks, setup +36.5 ps, hold +5.8 ps, 39.182 mW,
+record within 2%. The four-state simulation and the proofs passed.
+
+The top was built from its synthesis on, beside the partition's sign-off,
+and reached the routing gate at 23:40 with the figures of runs A7 and A8::
+
+    pairs: 8 partition inputs with their own select logic, 24 gates and 8 registers copied, 0 gates removed, 56 cells held beside the pins
+    Paths from the ports: worst setup slack 38.9 ps (floor 35.0 ps)
+    Paths from the ports: worst hold slack 27.1 ps (floor 24.0 ps)
+    Paths to the ports: worst setup slack 36.2 ps (floor 35.0 ps)
+    Paths into the partitions: worst setup slack 190.7 ps (floor 35.0 ps)
+
+Detailed routing started at 23:40 at 12 threads. Its first pass took 28
+minutes and left 12,417 violations.
