@@ -592,5 +592,5 @@ that covers it. Bench runs are named by their plusargs (see Test plan).
        puts a repeater halfway along each top net from a partition's output
        pin whose load lies more than 100 um away: eight nets, the four
        ``scan_out`` nets of ``u_layer2`` among them, with no overflow.
-     - Global route of runs A7 and A8; the routed top's sign-off had not
-       run (run A8 was in detailed routing)
+     - Global route of runs A7 to A9; the routed top's sign-off had not
+       run (the routes of runs A8 and A9 did not end)

@@ -233,7 +233,7 @@ The limit was taken out (commit 60cee23), so the scan-out net's slew stays
 open. Eight of the thirteen steps did not run.
 
 Run A6: the top from A5's balanced tree
---------------------------------------
+---------------------------------------
 
 Run A6 continues A5's clone from its balanced tree (``5_1_grt_clock.odb``).
 The stages before it do not read the settings that changed. Its first try
@@ -398,5 +398,77 @@ and reached the routing gate at 23:40 with the figures of runs A7 and A8::
     Paths to the ports: worst setup slack 36.2 ps (floor 35.0 ps)
     Paths into the partitions: worst setup slack 190.7 ps (floor 35.0 ps)
 
-Detailed routing started at 23:40 at 12 threads. Its first pass took 28
-minutes and left 12,417 violations.
+Detailed routing started at 23:40 at 12 threads::
+
+    pass        0      1      2     3     4     5     6     7
+    left   12,417  2,777  2,214   387   309   274   266   237
+    minutes    28     33     12    22    17    17    17    17
+
+From the fourth pass on, the router used little more than one of its 12
+threads (pass 7: 22 minutes 43 seconds of processor time in 16 minutes 58
+seconds), so one region held each pass. The router's report after pass 5
+was classed by location on the global-route database (a script read
+markers and cells under them; it is not part of the project):
+
+* 272 of the 274 markers lie in one 80 x 40 um window of the spine, x 160
+  to 240 um, y 120 to 160 um, and 234 of them in its west half. All are
+  on M2 to M7 and the vias between them: metal spacing 104, short 72,
+  end-of-line keep-out 73, cut spacing 12, other 13.
+* The cells under them are mostly clock buffers (BUFx12_ASAP7_75t_L lies
+  under a marker 114 times) and registers of the merge's slots; the nets named are the
+  slots' gated clocks (``clknet_*_u_merge/g_slot[*].gated_clk``).
+* The merge's 32 slot clock gates (ICGx1) sit within 8 x 16 um at x 191
+  to 198 um, y 130 to 147 um, and each drives 24 to 26 registers in the
+  same area. The tree builder gave each of them a root and two leaves,
+  all BUFx12: 96 buffers and 96 clock nets. After the clock tree stage
+  the 25 x 15 um around them (x 180 to 205 um, y 125 to 140 um) holds 923
+  cells, 90 of them clock tree cells and 65 of those BUFx12, at 44% cell
+  area before filling.
+
+The route was stopped at 02:28, after pass 7, to free the machine for
+runs A10 and A11, because the session could not have ended the run: each
+late pass removed 8 to 35 markers. The routed change, the top's sign-off,
+flat timing, the clock arrival check, scan shift and the views of A9 were
+not run. Whether run A4's route, 58 minutes without a marker, had the
+same cluster was not checked: its database was not kept.
+
+Runs A10 and A11: smaller clock trees below the gates
+-----------------------------------------------------
+
+Both runs start from A9's stitched placement (``4_stitch.odb``) with one
+change to the clock tree stage, in a copy of A9's ``build/grade/src``, and
+run the clock tree, the balance after global route and global route at 4
+threads. Neither change is in the committed flow.
+
+* A10 resizes every buffer of a gate's tree (root and leaves) to
+  BUFx4_ASAP7_75t_L after the tree is built: 192 buffers.
+* A11 builds no tree below a clock gate that drives at most 32 registers:
+  the gate is sized to ICGx4_ASAP7_75t_R and drives them itself. All 192
+  gates of the top qualify.
+
+The patch in the table is the 25 x 15 um beside the slot gates, counted
+after the clock tree stage; the timing figures come from the stages'
+own reports.
+
+===================================  =========  =========  =========  =====
+Figure                               A9         A10        A11        Floor
+===================================  =========  =========  =========  =====
+Clock tree cells in the patch        90         88         8          n/a
+Of them BUFx12                       65         4          2          n/a
+Cell area in the patch               166.3 um2  158.0 um2  147.9 um2  n/a
+Setup after the tree, SS             +9.9 ps    +10.0 ps   +11.8 ps
+Hold after the tree, SS              +22.9 ps   +24.8 ps   +23.3 ps
+Setup, paths from the ports (GRT)    +38.9 ps   +35.3 ps   +41.4 ps   +35
+Hold, paths from the ports (GRT)     +27.1 ps   +27.4 ps   +27.0 ps   +24
+Setup, paths to the ports (GRT)      +36.2 ps   +35.1 ps   +34.8 ps   +35
+Setup, into the partitions (GRT)     +190.7 ps  +177.8 ps  +229.8 ps  +35
+Setup, out of the partitions (GRT)   +297.9 ps  +321.6 ps  +302.0 ps  +35
+Hold, whole top, FF (GRT)            +15.0 ps   +15.0 ps   +15.0 ps   -5
+===================================  =========  =========  =========  =====
+
+A10 passes the routing gate by 0.1 ps and keeps the slot trees in the
+same place, so it was not routed. A11 empties the patch of clock buffers
+and misses the gate by 0.2 ps on a path to the ports; which path, and
+whether the gate drive or the earlier slot clocks moved it, was not read.
+Its database was routed past the gate at 12 threads, as a test of the
+route alone, from 02:50.

@@ -114,7 +114,7 @@ A5     ``make signoff-1ghz``,      +36.5       0         +5.8    0          0 ro
        partition; sign-off PASS                                             markers,
                                                                             DRC 0
 A5     top, stopped at global      not         not       not     GRT-0116   not run   n/a    not
-       route (1,021 wire length    measured    measured  measured                            measured
+       route (1,021 wire length    measured    measured  run                                 measured
        buffers)
 A6     A5's top from the tree,     +35.0 at    0         +27.1   0          see       n/a    see
        gate missed by under        global                at                   record           record
@@ -129,6 +129,18 @@ A8     ``make signoff-1ghz``,      +36.5       0         +5.8    0          0 ro
 A8     top, gate passed at         +35.1 at    0         +15.0   0          see       n/a    not
        global route; see record    global                at                   record           measured
                                    route                 GRT
+A9     ``make signoff-1ghz``,      +36.5       0         +5.8    0          0 router  43.0%  2,386
+       partition; sign-off PASS                                             markers,
+                                                                            DRC 0
+A9     top, gate passed; route     +35.1 at    0         +15.0   0          237       n/a    not
+       stopped after pass 7        global                at                 markers          measured
+                                   route                 GRT                left
+A10    A9's top, gate trees on     +35.1 at    0         +15.0   0          not run   n/a    not
+       BUFx4; gate passed          global                at                                  measured
+                                   route                 GRT
+A11    A9's top, gates drive       +34.8 at    0         +15.0   0          see       n/a    not
+       their registers; gate       global                at                   record           measured
+       missed by 0.2 ps            route                 GRT
 =====  ==========================  ==========  ========  ======  =========  ========  =====  ===============
 
 =====  ===========================================  =================================
@@ -303,7 +315,7 @@ Records
 * The last two misses: ``trk_ready`` and the scan inputs' hold share (runs
   T8, R6 and X6)
 * Release runs (U1, U2 and U3)
-* The 1 GHz grade (runs A0 to A8)
+* The 1 GHz grade (runs A0 to A11)
 
 The pictures in ``images/`` are drawn by ``make pictures``: the placed
 ones (``scripts/layout_picture.tcl``) from the stitched databases of

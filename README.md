@@ -25,11 +25,12 @@ that commit (see Release 1.0 below).
 
 A 1 GHz grade of the unit with the hit cap (release 1.1) is built and laid
 out at both levels, but it is not signed off. Its partition ends in SIGNOFF
-PASS (runs A5 and A8), its last signed top in SIGNOFF OPEN on one slew
+PASS (runs A5, A8 and A9), its last signed top in SIGNOFF OPEN on one slew
 pin (run A4), and flat timing of that unit misses by 10.6 ps. The fixes
 for both are in the flow, and the top that carries them passes its
-routing gate, but no top built so has finished detailed routing yet (see
-Release 1.1 below).
+routing gate, but no top built so has finished detailed routing yet: its
+route converges slowly on a cluster of clock buffers (see Release 1.1
+below).
 
 ## Targets and results
 
@@ -152,7 +153,9 @@ the grade's own scan budget, and the top stopped at global route, where a
 wire length limit meant for one net overflowed the route. In run A8
 (commit 2445e29) the partition passed again with the same figures, and
 the top passed its routing gate and was still in detailed routing when
-this release was written.
+its session ended. Run A9 (commit cf2e490, a new machine) repeated the
+partition's figures and the top's gate, and was stopped after the
+eighth pass of detailed routing with 237 router markers left.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -188,12 +191,12 @@ Open, with their rows in `signoff/pending` or below:
   at global route buffered 938 nets and overflowed the route (run A5).
   Global route now puts a repeater halfway along each top net from a
   partition pin longer than 100 um, eight nets with no overflow (runs A7
-  and A8), but no top with them has been routed and signed off yet.
+  to A9), but no top with them has been routed and signed off yet.
 * Flat timing at SS (run A4's figures). The fixes are in the flow: each
   partition input picked from a register pair gets its own pick beside the
   pin, and the partition's scan inputs take a budget of 480 ps. The
   partition signs off with the new budget (A5, setup +36.5 ps), and at
-  global route of runs A6 to A8 every `resp_ready` keeps at least
+  global route of runs A6 to A9 every `resp_ready` keeps at least
   190.7 ps against the partition's view. No top with these fixes had
   finished detailed routing when this release was written, so flat timing
   of the fixed unit was not run.
@@ -201,9 +204,20 @@ Open, with their rows in `signoff/pending` or below:
   gate stopped the top 0.01 ps under its 35 ps port floor on one input,
   so global route now ends with a setup repair in which the registers
   that capture the inputs keep 3 ps more (run A7: +38.9 ps from the ports,
-  +27.1 ps of hold, no overflow). Run A8 of commit 2445e29 repeated those
-  figures and was in detailed routing when this release was written (see
-  `runs/grade.rst`, run A8).
+  +27.1 ps of hold, no overflow). Runs A8 and A9 repeated those figures,
+  and their detailed routes did not end: A9 still had 237 markers after
+  eight passes and 2 hours 48 minutes of routing.
+* The top's detailed route converges too slowly for a release run. In run
+  A9, 272 of the 274 markers left after the sixth pass lay in one 80 x 40
+  um window of the spine, where the merge's 32 slot clock gates sit
+  together and the tree builder gave each of them three BUFx12 clock
+  buffers: 96 buffers and 96 clock nets in about 25 x 15 um. With the
+  gates driving their 25 registers themselves, the patch keeps 8 clock
+  tree cells instead of 90, and global route misses its 35 ps port floor
+  by 0.2 ps (run A11); with the trees' buffers on BUFx4 it passes by
+  0.1 ps but keeps the trees in place (run A10). Neither is in the flow
+  yet, and neither has been routed to the end (`runs/grade.rst`, runs A9
+  to A11).
 * The partition's utilization is 43.0%, as in release 1.0.
 
 `make grade-lockstep`, `make grade-bench` and the grade's partition
