@@ -468,7 +468,22 @@ Hold, whole top, FF (GRT)            +15.0 ps   +15.0 ps   +15.0 ps   -5
 
 A10 passes the routing gate by 0.1 ps and keeps the slot trees in the
 same place, so it was not routed. A11 empties the patch of clock buffers
-and misses the gate by 0.2 ps on a path to the ports; which path, and
-whether the gate drive or the earlier slot clocks moved it, was not read.
-Its database was routed past the gate at 12 threads, as a test of the
-route alone, from 02:50.
+and misses the gate by 0.2 ps on ``hit_ready[4]``, the reset gate that
+the north synchronizer drives to the links, as in run A7's first try. Read
+from the stage's timing report against A9's:
+
+=========================================  =========  =========
+Worst path to the ports, SS                A9         A11
+=========================================  =========  =========
+Endpoint                                   hit_ready  hit_ready
+                                           [1]        [4]
+Clock at the synchronizer's register       698.5 ps   674.3 ps
+Clock at the port's reference register     658.3 ps   629.3 ps
+Data path                                  388.6 ps   385.2 ps
+Slack                                      +36.3 ps   +34.8 ps
+=========================================  =========  =========
+
+The data path is 3.4 ps shorter, but the synchronizer's clock now comes
+45.0 ps after the reference register's instead of 40.2 ps, so the miss is
+one of clock balance, not of the path. The database was routed past the
+gate at 12 threads, as a test of the route alone, from 02:50.
