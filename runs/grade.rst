@@ -486,4 +486,14 @@ Slack                                      +36.3 ps   +34.8 ps
 The data path is 3.4 ps shorter, but the synchronizer's clock now comes
 45.0 ps after the reference register's instead of 40.2 ps, so the miss is
 one of clock balance, not of the path. The database was routed past the
-gate at 12 threads, as a test of the route alone, from 02:50.
+gate at 12 threads, as a test of the route alone, from 02:50. Its first
+passes, against A9's (markers left at the end of each pass, and minutes)::
+
+    pass          0              1
+    A9       12,417 in 28   2,777 in 33
+    A11       9,141 in 13   1,729 in 12
+
+The first two passes took 25 minutes instead of 61. The route was
+stopped in its third pass, when the session's records were written, so
+whether it ends without a marker, and the routed timing of A11, are not
+known.
