@@ -489,11 +489,12 @@ one of clock balance, not of the path. The database was routed past the
 gate at 12 threads, as a test of the route alone, from 02:50. Its first
 passes, against A9's (markers left at the end of each pass, and minutes)::
 
-    pass          0              1
-    A9       12,417 in 28   2,777 in 33
-    A11       9,141 in 13   1,729 in 12
+    pass          0              1            2           3          4
+    A9       12,417 in 28   2,777 in 33  2,214 in 12  387 in 22  309 in 17
+    A11       9,141 in 13   1,729 in 12  1,139 in 7    74 in 4     0 in 1
 
-The first two passes took 25 minutes instead of 61. The route was
-stopped in its third pass, when the session's records were written, so
-whether it ends without a marker, and the routed timing of A11, are not
-known.
+A11's detailed route ended after five passes with no marker, in 36
+minutes 42 seconds, and wrote ``5_2_route.odb`` at 03:30. Its routed
+change, timing, sign-off and the later checks were not run: the flow's
+gate would have stopped this database before routing, and the session
+ended here.

@@ -138,9 +138,10 @@ A9     top, gate passed; route     +35.1 at    0         +15.0   0          237 
 A10    A9's top, gate trees on     +35.1 at    0         +15.0   0          not run   n/a    not
        BUFx4; gate passed          global                at                                  measured
                                    route                 GRT
-A11    A9's top, gates drive       +34.8 at    0         +15.0   0          see       n/a    not
-       their registers; gate       global                at                   record           measured
-       missed by 0.2 ps            route                 GRT
+A11    A9's top, gates drive       +34.8 at    0         +15.0   0          0 router  n/a    not
+       their registers; gate       global                at                 markers          measured
+       missed by 0.2 ps; routed    route                 GRT
+       past it as a test
 =====  ==========================  ==========  ========  ======  =========  ========  =====  ===============
 
 =====  ===========================================  =================================

@@ -215,11 +215,12 @@ Open, with their rows in `signoff/pending` or below:
   gates driving their 25 registers themselves, the patch keeps 8 clock
   tree cells instead of 90, and global route misses its 35 ps port floor
   by 0.2 ps (run A11); with the trees' buffers on BUFx4 it passes by
-  0.1 ps but keeps the trees in place (run A10). A11's first two passes
-  of detailed routing took 25 minutes and left 1,729 markers, where A9's
-  took 61 and left 2,777. Neither change is in the flow yet: A11 needs
-  its port paths balanced again, and no route of either was run to the
-  end (`runs/grade.rst`, runs A9 to A11).
+  0.1 ps but keeps the trees in place (run A10). Routed past its gate,
+  A11 ended detailed routing with no marker in 37 minutes, where A9 had
+  309 markers left after its first five passes and 112 minutes. Neither
+  change is in the flow yet: A11 needs its port paths balanced again, and
+  its routed database was not timed or signed off (`runs/grade.rst`, runs
+  A9 to A11).
 * The partition's utilization is 43.0%, as in release 1.0.
 
 `make grade-lockstep`, `make grade-bench` and the grade's partition
