@@ -124,7 +124,8 @@ if any layer had dropped hits of that event (the 513th hit or later), if
 a list walk was stopped because a link did not point to an older hit or it had
 read 512 hits without reaching the head, or, in the ECO build, if a list was
 cut at its layer's ``HIT_CAP``. The slot is free again once the
-completion has been taken.
+completion has been taken. A slot whose completion is taken at edge t is
+free for roads accepted at edge t + 1 or later.
 
 After the last completion record of event ``e``, the spine sends an
 end-of-event record: ``trk_done`` valid, road ID 0xFFFFF, slot 0, overflow 0,
@@ -150,8 +151,10 @@ APB
 
 The APB port is an APB3 slave on ``pclk``. Every access to a mapped or
 unmapped address is carried over a request/acknowledge crossing to ``clk``
-and takes about 8 ``pclk`` cycles, with wait states. Unmapped addresses
-read as zero and ignore writes, without error. Registers are 32 bits wide.
+with wait states. An access that meets no reset takes 6 ``pclk`` cycles, its
+setup phase included, or up to 8 when a synchronizer resolves late. Unmapped
+addresses read as zero and ignore writes, without error. Registers are 32
+bits wide.
 
 An access starts when ``apb_psel`` and ``apb_penable`` are both high. The
 core side answers when the request reaches it, and a write takes effect only
@@ -213,9 +216,10 @@ Reg      Name                 Type  Reset   Contents
 0x1      ``STATUS``           RO            [0] initialized, [1] index of
                                             the buffer being written or
                                             next to be written, [2] buffer 0
-                                            closed, [3] buffer 1 closed,
+                                            closed and not yet free again,
+                                            [3] the same for buffer 1,
                                             [4] current event overflowed,
-                                            [11:8] walkers busy
+                                            [11:8] number of busy walkers
 0x2      ``HIT_COUNT``        RO            [9:0] hits of the event being
                                             written (0 to 512), cleared when
                                             the event closes
@@ -243,8 +247,9 @@ set. A list of N hits or fewer, and an empty list's token, are sent as in the
 frozen build. The specification (Per-superstrip hit cap) gives the
 behaviour in full, with what each reset does to the cap.
 
-The partition registers are reset by ``presetn``, not by ``rst_n``. A core
-reset alone keeps them.
+``CONTROL`` and ``HIT_CAP`` are reset by ``presetn``, not by ``rst_n``, and a
+core reset alone keeps them. ``OVERFLOW_EVENTS`` is reset by ``rst_n`` and kept
+across ``presetn``.
 
 Partition ports
 ---------------
@@ -387,8 +392,11 @@ register                                     the order in which the spine
 (ECO build)                                  sampled when its walker took the
                                              list. Every road accepted at a
                                              ``clk`` edge no earlier than
-                                             6.6 ns before the ``pclk`` edge
-                                             that completes the write uses
+                                             10 ns less three ``clk`` cycles
+                                             (6.6 ns, and 7.0 ns in the
+                                             1 GHz grade) before the
+                                             ``pclk`` edge that completes
+                                             the write uses
                                              the new cap on every layer. A
                                              road whose completion was taken
                                              before the access phase began

@@ -113,8 +113,9 @@ The release loads the end-of-event record (road ID 0xFFFFF, the event bit of
 The ``trk_done`` field takes the end-of-event register ahead of the
 completion queue. The end-of-event record has a register of its own because
 events without roads would otherwise fill the completion queue while the
-fitter stalls. A stalled fitter therefore also holds back releases, and the
-layers lower ``hit_ready`` after at most two events.
+fitter stalls. A stalled fitter therefore also holds back releases. At most
+two events are released after the fitter stops taking beats, and each layer
+then lowers ``hit_ready`` once its link buffers are full.
 
 The close mask of buffer ``b``, which collects the layers' close reports, is
 cleared when the closing word of the event in ``b`` is accepted. A mask that
@@ -404,7 +405,8 @@ Edge      Step
 9         ``trk_`` output register
 ========  ============================================================
 
-That is 9 cycles against the limit of 13. The spare cycles are kept for the
+That is 9 cycles against the limit of 13. A lookup that meets a scrub write
+waits one cycle, so a road without contention takes 9 or 10 cycles. The spare cycles are kept for the
 far rows, the detour around the keep-out and a table output register, should
 timing need them. The bench's latency run measures the figure.
 
@@ -620,17 +622,17 @@ placement cost the table address path 7.7 ps.
 At the top, no path between registers of the spine and no path to or from a
 partition fails. All failing paths start or end at a port:
 
-=============  =========  =========  =============================================
-Port           Slack      Endpoints  Cause
-=============  =========  =========  =============================================
-``trk_ready``  -63.2 ps   286        reaches the lane buffers' pop, count and
-                                     ``resp_ready`` logic through ``load``
-``hit_valid``  -56.8 ps   326        in the write enable of every link buffer entry
-``hit_ready``  -34.2 ps   8          ``port_enable`` crosses the die from the reset
-                                     synchronizer near the south edge
-``road_valid`` -33.0 ps   80         in the load enable of the road input register
-``road_data``  -11.5 ps   1          closing-word compare into ``road_ready``
-=============  =========  =========  =============================================
+==============  =========  =========  ===============================================
+Port            Slack      Endpoints  Cause
+==============  =========  =========  ===============================================
+``trk_ready``   -63.2 ps   286        reaches the lane buffers' pop, count and
+                                      ``resp_ready`` logic through ``load``
+``hit_valid``   -56.8 ps   326        in the write enable of every link buffer entry
+``hit_ready``   -34.2 ps   8          ``port_enable`` crosses the die from the reset
+                                      synchronizer near the south edge
+``road_valid``  -33.0 ps   80         in the load enable of the road input register
+``road_data``   -11.5 ps   1          closing-word compare into ``road_ready``
+==============  =========  =========  ===============================================
 
 Flat timing of the unit puts the boundary in numbers. The spine's side of a
 partition input took up to 538 ps and the partition's side up to 391 ps,
