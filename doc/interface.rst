@@ -383,8 +383,10 @@ in one beat                                  event ``e`` goes out ahead of
 Two roads in flight for one superstrip       Both walks read the same list
                                              independently, and both get
                                              every hit.
-Several completions in one cycle             Queued in slot completion order;
-                                             one record leaves a beat.
+Several completions in one cycle             Queued in the order in which
+                                             their slots completed, those of
+                                             one cycle lowest slot first; one
+                                             record leaves a beat.
 APB write and a cfg read of the same         The partition serves them in
 register                                     the order in which the spine
                                              issued them, one at a time.

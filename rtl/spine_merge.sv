@@ -61,7 +61,9 @@ module spine_merge (
   logic [31:0][19:0]    slot_road;
   logic [31:0]          slot_event;
   logic [31:0]          slot_overflow;
+  logic [31:0]          finishing;
   logic [31:0]          complete;
+  logic [31:0]          complete_grant;
   logic                 complete_found;
   logic [4:0]           complete_slot;
 
@@ -145,11 +147,12 @@ module spine_merge (
         overflow <= 1'b0;
       end else begin
         done <= done | hit_match | token_match;
-        queued <= queued || (complete_found && complete_slot == 5'(slot));
+        queued <= queued || complete_grant[slot];
         overflow <= overflow || |(hit_match & hit_done_overflow) || |(token_match & token_done_overflow);
       end
     end
 
+    assign finishing[slot] = !(&done) && &(done | hit_match | token_match);
     assign complete[slot] = &done && !queued;
 
     // Store the road behind its own clock gate
@@ -170,14 +173,48 @@ module spine_merge (
     assign slot_overflow[slot] = overflow;
   end
 
-  // Queue slots whose eight layers are done, lowest slot first
-  spine_lowest #(
-    .WIDTH (32)
-  ) u_complete (
-    .request (complete),
-    .found   (complete_found),
-    .index   (complete_slot)
-  );
+  // Queue complete slots in the order in which they finished
+  // ahead[slot][other], for each lower slot, is set when slot finishes and cleared when the lower one does, so a
+  // slot that finishes is queued behind every slot that still waits, and slots that finish in one cycle go lowest
+  // first. A pair is compared only while both wait, so neither bit needs a reset.
+  for (genvar slot = 1; slot < 32; slot++) begin : g_age
+    logic [slot-1:0] ahead;
+
+    always_ff @(posedge clk) begin
+      for (int other = 0; other < slot; other++) begin
+        if (finishing[slot])
+          ahead[other] <= 1'b1;
+        else if (finishing[other])
+          ahead[other] <= 1'b0;
+      end
+    end
+  end
+
+  // Grant the one complete slot with no complete slot ahead of it
+  for (genvar slot = 0; slot < 32; slot++) begin : g_grant
+    logic [31:0] blocked;
+
+    for (genvar other = 0; other < 32; other++) begin : g_other
+      if (other < slot) begin : g_lower
+        assign blocked[other] = complete[other] && g_age[slot].ahead[other];
+      end else if (other > slot) begin : g_higher
+        assign blocked[other] = complete[other] && !g_age[other].ahead[slot];
+      end else begin : g_self
+        assign blocked[other] = 1'b0;
+      end
+    end
+
+    assign complete_grant[slot] = complete[slot] && !(|blocked);
+  end
+
+  assign complete_found = |complete;
+
+  // Encode the granted slot
+  always_comb begin
+    complete_slot = '0;
+    for (int slot = 0; slot < 32; slot++)
+      complete_slot |= complete_grant[slot] ? 5'(slot) : 5'd0;
+  end
 
   spine_fifo #(
     .WIDTH (5),
