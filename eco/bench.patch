@@ -262,7 +262,7 @@ index 202ef48..98c8eed 100644
      function string end_of_event(bit event_bit, output int index);
        index = -1;
 diff --git a/tb/hru_tb.sv b/tb/hru_tb.sv
-index db54ba0..7ec6aa6 100644
+index e0bd5d2..2d3150f 100644
 --- a/tb/hru_tb.sv
 +++ b/tb/hru_tb.sv
 @@ -15,6 +15,7 @@ module hru_tb;
@@ -270,10 +270,10 @@ index db54ba0..7ec6aa6 100644
    localparam int WALKERS_BUILT = 6;
    localparam int BURST_BEATS = 40;
 +  localparam int CONFIG_SETTLE_CYCLES = 16;
-   localparam logic [31:0] ID_VALUE = 32'h48520100;
- 
-   // Spine registers
-@@ -33,6 +34,7 @@ module hru_tb;
+   localparam int RECORD_OFFSET = 4;
+   localparam int RECORDS_AHEAD = 33;
+   localparam int RECORD_HISTORY = 64;
+@@ -36,6 +37,7 @@ module hru_tb;
    localparam int LAYER_STATUS = 1;
    localparam int LAYER_HIT_COUNT = 2;
    localparam int LAYER_OVERFLOW_EVENTS = 3;
@@ -281,7 +281,7 @@ index db54ba0..7ec6aa6 100644
    localparam int LAYER_REGISTERS = 16;
  
    // Fitter ready modes
-@@ -148,6 +150,8 @@ module hru_tb;
+@@ -151,6 +153,8 @@ module hru_tb;
  
    // Output scoreboard
    lane_hit_list_t slot_hits[SLOTS];
@@ -290,7 +290,7 @@ index db54ba0..7ec6aa6 100644
    longint slot_hit_cycle[SLOTS];
    longint slot_free_cycle[SLOTS];
    longint last_road_cycle = -1;
-@@ -171,6 +175,8 @@ module hru_tb;
+@@ -193,6 +197,8 @@ module hru_tb;
    realtime reset_release_time = 0;
    bit reset_seen = 0;
    bit early_ready = 0;
@@ -299,7 +299,7 @@ index db54ba0..7ec6aa6 100644
  
    // Latency measurement
    bit latency_armed = 0;
-@@ -355,6 +361,8 @@ module hru_tb;
+@@ -377,6 +383,8 @@ module hru_tb;
          slot_hits[slot].delete();
          slot_hit_cycle[slot] = -1;
          slot_free_cycle[slot] = -1;
@@ -308,7 +308,7 @@ index db54ba0..7ec6aa6 100644
        end
        last_road_cycle = -1;
        busy_slots = 0;
-@@ -418,6 +426,9 @@ module hru_tb;
+@@ -445,6 +453,9 @@ module hru_tb;
            fail($sformatf("lane %0d hit %06h for slot %0d, which holds no road", lane, word[21:0], slot));
          slot_hits[slot].push_back({3'(lane), word[21:0]});
          slot_hit_cycle[slot] = cycle;
@@ -318,7 +318,7 @@ index db54ba0..7ec6aa6 100644
          if (lane == 0) begin
            if (lane0_first < 0)
              lane0_first = cycle;
-@@ -465,12 +476,14 @@ module hru_tb;
+@@ -495,12 +506,14 @@ module hru_tb;
          fail($sformatf("completion of slot %0d in the same beat as one of its hits", slot));
        if (latency_armed && slot != 0)
          fail($sformatf("a road sent into an idle unit took slot %0d, not the lowest free slot 0", slot));
@@ -334,7 +334,7 @@ index db54ba0..7ec6aa6 100644
        slot_free_cycle[slot] = cycle;
        if (busy_slots > 0)
          busy_slots--;
-@@ -676,13 +689,21 @@ module hru_tb;
+@@ -776,13 +789,21 @@ module hru_tb;
          "core_reset":  run_core_reset();
          "apb_reset":   run_apb_reset();
          "short_reset": run_short_reset();
@@ -355,10 +355,10 @@ index db54ba0..7ec6aa6 100644
 +        end
 +        "cap_lists":   run_cap_lists();
 +        "cap_write":   run_cap_write();
+         "record_order": run_record_order();
          default:       fail($sformatf("unknown test %s", test_name));
        endcase
-       finish_run();
-@@ -693,12 +714,18 @@ module hru_tb;
+@@ -794,12 +815,18 @@ module hru_tb;
                     output logic [31:0] read_data, output bit error, output bit abandoned,
                     input bit now = 0);
        int waits = 0;
@@ -377,7 +377,7 @@ index db54ba0..7ec6aa6 100644
        @(posedge pclk);
        drive_apb(1'b1, 1'b1, write, address, data);
        forever begin
-@@ -720,6 +747,8 @@ module hru_tb;
+@@ -821,6 +848,8 @@ module hru_tb;
          end
        end
        drive_apb(1'b0, 1'b0, write, address, data);
@@ -386,7 +386,7 @@ index db54ba0..7ec6aa6 100644
        apb_wait_states = waits;
        last_activity = cycle;
      endtask
-@@ -825,6 +854,28 @@ module hru_tb;
+@@ -926,6 +955,28 @@ module hru_tb;
        note($sformatf("walker count %0d set on every layer", count));
      endtask
  
@@ -415,7 +415,7 @@ index db54ba0..7ec6aa6 100644
      // Compare the spine counters with the bench's own counts
      task check_counters();
        apb_expect(REG_ROADS, 32'(roads_accepted), "ROADS");
-@@ -843,6 +894,7 @@ module hru_tb;
+@@ -944,6 +995,7 @@ module hru_tb;
        int last = events - 3;
        real rate;
  
@@ -423,7 +423,7 @@ index db54ba0..7ec6aa6 100644
        set_walkers(4);
        ready_mode = READY_ALWAYS;
        link_spacing = 2;
-@@ -919,6 +971,7 @@ module hru_tb;
+@@ -1084,6 +1136,7 @@ module hru_tb;
  
        for (int layer = 0; layer < LAYERS; layer++)
          apb_write(layer_address(layer, LAYER_CONTROL), 32'd2);
@@ -431,7 +431,7 @@ index db54ba0..7ec6aa6 100644
        ready_mode = READY_RANDOM;
        ready_percent = 70;
  
-@@ -963,6 +1016,9 @@ module hru_tb;
+@@ -1128,6 +1181,9 @@ module hru_tb;
        apb_access(0, REG_ID, 32'd0, ignored, error, abandoned);
        if (!error || abandoned)
          fail($sformatf("APB read during the core reset ended with pslverr %0d, abandoned %0d", error, abandoned));
@@ -441,7 +441,7 @@ index db54ba0..7ec6aa6 100644
        wait_cycles(300);
  
        // Release the reset and write in the first pclk cycle after it
-@@ -986,7 +1042,9 @@ module hru_tb;
+@@ -1151,7 +1207,9 @@ module hru_tb;
        // Check the walker counts survived and the failed writes left nothing
        for (int layer = 0; layer < LAYERS; layer++)
          apb_expect(layer_address(layer, LAYER_CONTROL), 32'd2, $sformatf("layer %0d CONTROL after the core reset", layer));
@@ -451,7 +451,7 @@ index db54ba0..7ec6aa6 100644
        check_counters();
      endtask
  
-@@ -998,6 +1056,8 @@ module hru_tb;
+@@ -1163,6 +1221,8 @@ module hru_tb;
        int answers_before;
  
        set_walkers(2);
@@ -460,7 +460,7 @@ index db54ba0..7ec6aa6 100644
        ready_mode = READY_RANDOM;
        ready_percent = 80;
        link_gap_percent = 10;
-@@ -1026,6 +1086,10 @@ module hru_tb;
+@@ -1191,6 +1251,10 @@ module hru_tb;
          fail($sformatf("read right after presetn: data %08h, pslverr %0d, abandoned %0d", data, error, abandoned));
        for (int layer = 0; layer < LAYERS; layer++)
          apb_expect(layer_address(layer, LAYER_CONTROL), 32'd4, $sformatf("layer %0d CONTROL after presetn", layer));
@@ -471,7 +471,7 @@ index db54ba0..7ec6aa6 100644
  
        // Time a write to layer 3 to find the pclk edge before its answer, with traffic running again
        for (int index = 0; index < 4; index++)
-@@ -1059,6 +1123,7 @@ module hru_tb;
+@@ -1224,6 +1288,7 @@ module hru_tb;
          fail("apb_pready did not rise outside an access after the pulse, so the pulse missed the acknowledge");
        for (int layer = 0; layer < LAYERS; layer++)
          apb_expect(layer_address(layer, LAYER_CONTROL), 32'd4, $sformatf("layer %0d CONTROL after the presetn pulse", layer));
@@ -479,7 +479,7 @@ index db54ba0..7ec6aa6 100644
        wait_drained("traffic across presetn");
        check_counters();
      endtask
-@@ -1553,6 +1618,7 @@ module hru_tb;
+@@ -1718,6 +1783,7 @@ module hru_tb;
          apb_expect(layer_address(layer, LAYER_STATUS), 32'h1, $sformatf("layer %0d STATUS reset", layer), 32'hFFFF_0F11);
          apb_expect(layer_address(layer, LAYER_HIT_COUNT), 32'd0, $sformatf("layer %0d HIT_COUNT reset", layer));
          apb_expect(layer_address(layer, LAYER_OVERFLOW_EVENTS), 32'd0, $sformatf("layer %0d OVERFLOW_EVENTS reset", layer));
@@ -487,7 +487,7 @@ index db54ba0..7ec6aa6 100644
          for (int register = 1; register < LAYER_REGISTERS; register++)
            apb_write(layer_address(layer, register), 32'hFFFF_FFFF);
          apb_write(layer_address(layer, LAYER_CONTROL), 32'(1 + layer % 3));
-@@ -1560,10 +1626,12 @@ module hru_tb;
+@@ -1725,10 +1791,12 @@ module hru_tb;
          apb_expect(layer_address(layer, LAYER_STATUS), 32'h1, $sformatf("layer %0d STATUS after a write", layer), 32'hFFFF_0F11);
          apb_expect(layer_address(layer, LAYER_HIT_COUNT), 32'd0, $sformatf("layer %0d HIT_COUNT after a write", layer));
          apb_expect(layer_address(layer, LAYER_OVERFLOW_EVENTS), 32'd0, $sformatf("layer %0d OVERFLOW_EVENTS after a write", layer));
@@ -501,7 +501,7 @@ index db54ba0..7ec6aa6 100644
  
        // Walker counts on layer 0
        ready_mode = READY_ALWAYS;
-@@ -1627,6 +1695,375 @@ module hru_tb;
+@@ -1792,6 +1860,375 @@ module hru_tb;
        wait_cycles(10);
      endtask
  
@@ -877,7 +877,7 @@ index db54ba0..7ec6aa6 100644
      task run_random();
        int events = 24;
        set_walkers(WALKERS_BUILT);
-@@ -1673,6 +2110,21 @@ module hru_tb;
+@@ -1838,6 +2275,21 @@ module hru_tb;
  
      cycle++;
  

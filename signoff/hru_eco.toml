@@ -128,10 +128,10 @@ max = 0
 # x = 28.08 + 51.84 i and y = 25.92 + 51.84 j, VSS bumps 21.6 um east and 25.92 um north of them, 56 of each.
 # Each bump straddles two M9 straps of its own net (centred 4.32 um either side of it) and feeds each at its
 # centre and 6 um above and below.
-# Each partition draws the power of the changed partition's own sign-off run on the workload (35.33 mW with the
-# SRAMs), so that the shared M7 to M9 grid is checked at its real load.
+# Each partition draws the power of the changed partition's own sign-off run on the workload (35.37 mW with the
+# SRAMs), so that the shared M7 to M9 grid is checked at its real load. Renew it with each partition run.
 [power]
-macro_mw.hru_layer = 35.33
+macro_mw.hru_layer = 35.37
 sources.VDD = [
   ["M9", 23.76, 19.92], ["M9", 23.76, 25.92], ["M9", 23.76, 31.92], ["M9", 32.4, 19.92], ["M9", 32.4, 25.92], ["M9", 32.4, 31.92],
   ["M9", 75.6, 19.92], ["M9", 75.6, 25.92], ["M9", 75.6, 31.92], ["M9", 84.24, 19.92], ["M9", 84.24, 25.92], ["M9", 84.24, 31.92],

@@ -15,6 +15,9 @@ module hru_tb;
   localparam int PIPELINE_LATENCY = 9;
   localparam int WALKERS_BUILT = 6;
   localparam int BURST_BEATS = 40;
+  localparam int RECORD_OFFSET = 4;
+  localparam int RECORDS_AHEAD = 33;
+  localparam int RECORD_HISTORY = 64;
   localparam logic [31:0] ID_VALUE = 32'h48520100;
 
   // Spine registers
@@ -156,6 +159,25 @@ module hru_tb;
   logic [223:0] held_lane = '0;
   logic [27:0] held_done = '0;
   bit overtaken = 0;
+
+  // Record order
+  typedef struct packed {
+    logic [19:0] road_id;
+    logic [4:0]  slot;
+    logic        end_of_event;
+    longint      last_beat;
+    longint      taken;
+  } record_t;
+
+  longint beat_start = -1;
+  longint slot_last_beat[SLOTS];
+  logic [7:0] slot_lanes[SLOTS];
+  record_t record_history[$];
+  longint ready_low_cycle = 0;
+  int full_records = 0;
+  int record_offset_best = -1;
+  int record_offset_worst = -1;
+  int records_between_worst = 0;
 
   // Counts since the last core reset
   longint roads_accepted = 0;
@@ -369,6 +391,11 @@ module hru_tb;
       event_end_cycle.delete();
       event_end_hits.delete();
       event_end_time.delete();
+      foreach (slot_last_beat[slot]) begin
+        slot_last_beat[slot] = -1;
+        slot_lanes[slot] = '0;
+      end
+      record_history.delete();
     endfunction
 
     function int pending_slots();
@@ -424,6 +451,8 @@ module hru_tb;
           lane0_last = cycle;
           lane0_hits++;
         end
+        slot_last_beat[slot] = beat_start;
+        slot_lanes[slot][lane] = 1'b1;
       end
       if (pending_slots() > busy_slots)
         fail($sformatf("hits pending on %0d slots with %0d roads in flight", pending_slots(), busy_slots));
@@ -441,6 +470,7 @@ module hru_tb;
       int index;
 
       if (road_id == CLOSING_ROAD) begin
+        keep_record(road_id, slot, 1, -1);
         if (slot != 0 || overflow)
           fail($sformatf("end-of-event record with slot %0d and overflow %0d", slot, overflow));
         problem = model.end_of_event(event_bit, index);
@@ -477,6 +507,73 @@ module hru_tb;
       completions_taken++;
       if (overflow)
         overflow_completions++;
+      check_record_order(slot, road_id);
+      keep_record(road_id, slot, 0, slot_last_beat[slot]);
+      slot_last_beat[slot] = -1;
+      slot_lanes[slot] = '0;
+    endfunction
+
+    // Keep the latest records for the order check
+    function void keep_record(logic [19:0] road_id, int slot, bit end_of_event, longint last_beat);
+      record_t record;
+      record.road_id = road_id;
+      record.slot = 5'(slot);
+      record.end_of_event = end_of_event;
+      record.last_beat = last_beat;
+      record.taken = cycle;
+      record_history.push_back(record);
+      if (record_history.size() > RECORD_HISTORY)
+        void'(record_history.pop_front());
+    endfunction
+
+    // Check the record of a road with hits on every lane. It completes a fixed time after the beat of its last
+    // hit, so a road whose last hit came later, or in the same beat with a higher slot, must not leave first.
+    // A road with an empty list is not checked itself, because its token's arrival is not seen at the ports.
+    function void check_record_order(int slot, logic [19:0] road_id);
+      longint last_beat = slot_last_beat[slot];
+      int between = 0;
+      int overtakers = 0;
+      record_t first;
+      string at_least;
+
+      if (slot_lanes[slot] != 8'hFF)
+        return;
+      full_records++;
+      foreach (record_history[position]) begin
+        record_t record = record_history[position];
+        if (record.taken >= last_beat)
+          between++;
+        if (!record.end_of_event && record.last_beat >= 0
+            && (record.last_beat > last_beat || record.last_beat == last_beat && int'(record.slot) > slot)) begin
+          if (overtakers == 0)
+            first = record;
+          overtakers++;
+        end
+      end
+      at_least = between >= RECORD_HISTORY ? "at least " : "";
+      if (overtakers != 0)
+        fail($sformatf("road %05h (slot %0d, last hit at %0d) overtaken by road %05h (slot %0d, last hit at %0d, record at %0d), %0s%0d later roads in all",
+                       road_id, slot, last_beat, first.road_id, first.slot, first.last_beat, first.taken, at_least,
+                       overtakers));
+
+      // At most 31 other slots and the end-of-event records of the two events before the road's can be ahead
+      if (between > RECORDS_AHEAD)
+        fail($sformatf("road %05h (slot %0d) left %0d cycles after its last hit behind %0s%0d records, at most %0d allowed",
+                       road_id, slot, cycle - last_beat, at_least, between, RECORDS_AHEAD));
+      if (between > records_between_worst)
+        records_between_worst = between;
+
+      // With trk_ready high since that beat, one record leaves every cycle once the pipeline has passed
+      if (ready_low_cycle < last_beat) begin
+        int offset = int'(cycle - last_beat);
+        if (offset > RECORD_OFFSET + RECORDS_AHEAD)
+          fail($sformatf("road %05h (slot %0d) left %0d cycles after its last hit with trk_ready high, at most %0d allowed",
+                         road_id, slot, offset, RECORD_OFFSET + RECORDS_AHEAD));
+        if (record_offset_best < 0 || offset < record_offset_best)
+          record_offset_best = offset;
+        if (offset > record_offset_worst)
+          record_offset_worst = offset;
+      end
     endfunction
 
     // Check an untaken beat against the one before
@@ -672,7 +769,10 @@ module hru_tb;
       start_unit();
       case (test_name)
         "workload":    run_workload();
-        "latency":     run_latency();
+        "latency": begin
+          run_latency();
+          run_record_order();
+        end
         "core_reset":  run_core_reset();
         "apb_reset":   run_apb_reset();
         "short_reset": run_short_reset();
@@ -683,6 +783,7 @@ module hru_tb;
         "scrub":       run_scrub();
         "apb":         run_apb();
         "random":      run_random();
+        "record_order": run_record_order();
         default:       fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
@@ -909,6 +1010,70 @@ module hru_tb;
         fail($sformatf("the fastest road took %0d cycles, the pipeline takes %0d", latency_best, PIPELINE_LATENCY));
       note($sformatf("fastest road %0d cycles, slowest %0d", latency_best, latency_worst));
       $display("FIGURE road_latency_cycles %0d", latency_worst);
+      check_counters();
+    endtask
+
+    // Clear and print the record timing of a phase
+    function void clear_record_figures();
+      full_records = 0;
+      record_offset_best = -1;
+      record_offset_worst = -1;
+      records_between_worst = 0;
+    endfunction
+
+    function void note_record_figures(string what);
+      note($sformatf("%s: %0d roads with hits on every lane, records %0d to %0d cycles after their last hit, at most %0d records in between",
+                     what, full_records, record_offset_best, record_offset_worst, records_between_worst));
+    endfunction
+
+    // Send roads at one a cycle into a fitter that takes every beat, so that completions bunch up
+    task run_record_order();
+      int hot[LAYERS];
+
+      ready_mode = READY_ALWAYS;
+      link_gap_percent = 0;
+      road_gap_percent = 0;
+
+      // Store lists of 1 or 2 hits in two table words of every layer, and read them with 16 roads an event
+      clear_record_figures();
+      for (int index = 0; index < 8; index++) begin
+        plan_clear();
+        for (int layer = 0; layer < LAYERS; layer++) begin
+          int first = random_range(0, SUPERSTRIPS / 4 - 1);
+          int second = (first + random_range(1, SUPERSTRIPS / 4 - 1)) % (SUPERSTRIPS / 4);
+          for (int list = 0; list < 8; list++)
+            repeat (chance(50) ? 2 : 1)
+              plan_hit(layer, 4 * (list < 4 ? first : second) + list % 4);
+          shuffle(plan_hits[layer]);
+        end
+        plan_random_roads(16, 0);
+        plan_queue();
+      end
+      note("8 events queued, 16 roads each on lists of 1 or 2 hits in two table words a layer");
+      wait_drained("roads on two table words");
+      note_record_figures("two table words");
+
+      // Store 200 lists of one hit and one of three on every layer, and read them with 3,000 roads of one event
+      clear_record_figures();
+      plan_clear();
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        for (int list = 0; list < 200; list++)
+          plan_hit(layer, fresh_superstrip(layer));
+        hot[layer] = fresh_superstrip(layer);
+        repeat (3)
+          plan_hit(layer, hot[layer]);
+        shuffle(plan_hits[layer]);
+      end
+      for (int road = 1; road <= 3000; road++) begin
+        int superstrips[LAYERS];
+        for (int layer = 0; layer < LAYERS; layer++)
+          superstrips[layer] = road % 200 == 0 ? hot[layer] : plan_lists[layer][random_range(0, 199)];
+        plan_road(fresh_road_id(), superstrips);
+      end
+      plan_queue();
+      note("1 event queued, 3000 roads on lists of one hit, every 200th on the lists of three");
+      wait_drained("3000 roads");
+      note_record_figures("3000 roads");
       check_counters();
     endtask
 
@@ -1728,7 +1893,11 @@ module hru_tb;
         end
 
       // Check the output beat
+      if (!trk_ready)
+        ready_low_cycle = cycle;
       if (trk_valid) begin
+        if (!beat_held)
+          beat_start = cycle;
         any_lane = 0;
         for (int lane = 0; lane < LAYERS; lane++)
           any_lane |= trk_lane[28 * lane + 27];
