@@ -10,8 +10,9 @@ made against the requirements and that section alone. Rows 28 to 39 are
 findings on the routed layouts and their fixes. Rows 40 to 46 come from a
 review of the 1 GHz grade's section of the specification and its patches,
 made against the requirements and those alone, rows 47 to 50 are the
-grade's cases that the plan asked to be shown, and rows 51 to 53 are
-findings on the grade's routed layouts and their fixes. The
+grade's cases that the plan asked to be shown, rows 51 to 53 are
+findings on the grade's routed layouts and their fixes, and row 54 is a
+fault found in the RTL after release 1.0. The
 table keeps every finding, its failing case, the fix, and the test or run
 that covers it. Bench runs are named by their plusargs (see Test plan).
 
@@ -594,3 +595,19 @@ that covers it. Bench runs are named by their plusargs (see Test plan).
        ``scan_out`` nets of ``u_layer2`` among them, with no overflow.
      - Global route of runs A7 to A9; the routed top's sign-off had not
        run (the routes of runs A8 and A9 did not end)
+   * - 54
+     - Completion records leave lowest slot first, not in completion order
+     - high
+     - Roads offered at one a cycle on one-hit lists, ``trk_ready`` high:
+       the merge pushed the lowest complete slot into the completion queue,
+       so a road in slot 19 whose last hit left in cycle 3,424 waited 168
+       cycles behind at least 64 records of roads that completed after it,
+       holding its slot and its event's release for as long as lower slots
+       kept completing.
+     - An age matrix orders the waiting slots by the cycle in which they
+       completed, those of one cycle lowest slot first, in both 1.0 builds
+       and in the grade's patch. A lone completion is queued in the same
+       cycle as before.
+     - The record order check in every bench run and the completion order
+       phase of the ``latency`` run (five runs failed on the old merge);
+       the grade's lockstep; sign-off of the new tops (run U4)

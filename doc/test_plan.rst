@@ -56,6 +56,13 @@ Checks in every run
      - Output to the track fitter
    * - A completion comes in a later beat than every hit of its slot
      - Output to the track fitter
+   * - For a road with hits on every lane, no record of a road whose last hit
+       came in a later beat, or in the same beat on a higher slot, leaves
+       first. At most 33 records leave between its last hit and its record
+       (31 other slots and two end-of-event records), and with ``trk_ready``
+       high since its last hit it leaves within 37 cycles (4 of pipeline and
+       33 records)
+     - Requests that meet on one resource (several completions in one cycle)
    * - A hit arrives only for a slot that holds a road, and a slot completes
        once for each road
      - Output to the track fitter
@@ -115,13 +122,17 @@ offer link words back to back.
      - Throughput, review case 2
    * - ``latency``
      - 4 events, then roads one at a time into an idle unit: for each layer a
-       road with only that layer's list filled, and one with all eight
+       road with only that layer's list filled, and one with all eight. Then,
+       with ``trk_ready`` high and a road offered every cycle, 8 events of 16
+       roads on lists of 1 or 2 hits in two table words a layer, and one
+       event of 3,000 roads on one-hit lists, every 200th on lists of three
      - Cycles from the edge that takes a road to the edge that loads its
        first hit into the output register. Each road takes slot 0, the
        lowest free one. The fastest road takes exactly the 9 cycles of the
        specification's pipeline, so an added stage is found even within the
-       limit.
-     - Road latency
+       limit. In the later events completions bunch up while lower slots
+       keep completing, which the record order check above judges.
+     - Road latency, completion order
    * - ``core_reset``
      - ``rst_n`` alone, low for 300 cycles, while layers 0 to 3 have sent
        the end of event 3 and offer hits of event 4, layers 4 to 7 are in

@@ -17,7 +17,11 @@ set_propagated_clock [all_clocks]
 # and on M7.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+# Route the most critical tenth of the nets first and on the upper, less resistive layers. trk_ready crosses
+# 290 um of spine to lane 0, and on the default layers it left -56 ps before repair and -43.9 ps after it
+# (run U4); routed so, it keeps +29.9 ps before repair.
+global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose -resistance_aware \
+  -critical_nets_percentage 10
 estimate_parasitics -global_routing
 
 # Balance the tree again on global-route parasitics
