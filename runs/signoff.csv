@@ -59,18 +59,18 @@ hru_layer,bench_hits_per_cycle,6.307
 hru_layer,bench_road_latency_cycles,10
 hru_layer,bench_steady_end_ns,3568.4
 hru_layer,bench_steady_start_ns,1953
-hru_layer,cell_area_um2,2324.02
+hru_layer,cell_area_um2,2324.53
 hru_layer,core_area_um2,15495
 hru_layer,die_area_um2,15495
 hru_layer,excepted_endpoints,0
 hru_layer,exceptions,2
-hru_layer,hold_slack_ns,0.011014
+hru_layer,hold_slack_ns,0.010559
 hru_layer,period_ns,1.111
-hru_layer,power_mw,35.4483
-hru_layer,setup_slack_ns,0.068552
+hru_layer,power_mw,35.4899
+hru_layer,setup_slack_ns,0.065717
 hru_layer,synth_cells,13830
 hru_layer,timed_endpoints,12898
-hru_layer,wire_length_um,103350
+hru_layer,wire_length_um,103335
 hru_layer_1ghz,bench_cycles,4461
 hru_layer_1ghz,bench_hits_per_cycle,6.307
 hru_layer_1ghz,bench_road_latency_cycles,10
@@ -93,16 +93,16 @@ hru_layer_eco,bench_hits_per_cycle,6.307
 hru_layer_eco,bench_road_latency_cycles,10
 hru_layer_eco,bench_steady_end_ns,4128.4
 hru_layer_eco,bench_steady_start_ns,2513
-hru_layer_eco,cell_area_um2,2346.34
+hru_layer_eco,cell_area_um2,2346.86
 hru_layer_eco,core_area_um2,15495
 hru_layer_eco,die_area_um2,15495
 hru_layer_eco,eco_cells,274
 hru_layer_eco,excepted_endpoints,0
 hru_layer_eco,exceptions,2
-hru_layer_eco,hold_slack_ns,0.011602
+hru_layer_eco,hold_slack_ns,0.012265
 hru_layer_eco,period_ns,1.111
-hru_layer_eco,power_mw,35.328
-hru_layer_eco,setup_slack_ns,0.040498
+hru_layer_eco,power_mw,35.367
+hru_layer_eco,setup_slack_ns,0.040633
 hru_layer_eco,synth_cells,14020
 hru_layer_eco,timed_endpoints,12958
-hru_layer_eco,wire_length_um,106666
+hru_layer_eco,wire_length_um,106657
