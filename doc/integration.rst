@@ -87,6 +87,12 @@ spine's registers span 540.0 to 596.5 ps at SS. Run T6, the last layout
 measured before the fix of ``trk_ready``, gave 558.2 and 341.6 ps on
 ``clk``.
 
+These figures are release 1.0's. The top that queues completions in
+completion order (run U4, not signed off) has 541.9 ps at SS and 324.1 ps
+at FF on ``clk`` and 94.9 ps and 54.6 ps on ``pclk``, and its port
+registers lie up to 41.1 ps from the mean at SS, where the tree's rows 2
+and 3 arrive at 520 to 525 ps and rows 0 and 1 at 548 and 567 ps.
+
 The project budgets the other top ports itself, from the same mean arrival:
 
 ==================================  ======  =============  =====================

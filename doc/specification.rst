@@ -476,9 +476,9 @@ and their corrected planned sizes are these:
 =========  ==================  ==================  ======================
 Level      Planned             After synthesis     Placed and routed
 =========  ==================  ==================  ======================
-Partition  22,000              13,830              16,002 (run R5)
-Spine      16,000              27,197              32,085 (run T6)
-Unit       192,000             137,837             160,101 and 48 SRAMs
+Partition  22,000              13,830              16,009 (run U4)
+Spine      16,000              29,829              34,781 (run U4)
+Unit       192,000             140,469             162,853 and 48 SRAMs
 =========  ==================  ==================  ======================
 
 The partition is smaller than planned with ``WALKERS`` at 6, the top of its
@@ -486,10 +486,11 @@ range. Its logic is dominated by the walkers, the table datapath and the
 queues, and the SRAMs hold what the estimate counted as storage. The spine
 is larger, because each of its eight lanes keeps a 16-entry response buffer
 of 28-bit words in flip-flops and the slot table keeps every road of the 32
-slots, 7,399 registers in all. The placed counts add the clock trees, the
+slots, and the completion queue's age matrix orders the 32 slots, 7,891
+registers in all. The placed counts add the clock trees, the
 hold buffers on the restitched chains, the boundary register copies and
-repair, 16% in the partition and 18% in the spine. Counted as logic cells
-after synthesis, without buffers and ties, the unit has 127,664.
+repair, 16% in the partition and 17% in the spine. Counted as logic cells
+after synthesis, without buffers and ties, the unit has 130,064.
 
 North pins sit above the spine, in layer order, with the west links west of
 the road input. South pins sit below it, lanes in layer order, with APB to

@@ -80,6 +80,15 @@ R6     partition, routed from      +65.7       0         +10.6   0          0 ro
        repaired against a budget                                            DRC 0
        20 ps tighter still;
        sign-off PASS (in a clone)
+U4     top with the completion     -43.9 at    -2,550    +15.0   0          not run   n/a    not
+       order's age matrix;         global                at                                  measured
+       stopped by the routing      route                 GRT
+       gate (``trk_ready``)
+U4     the same from the tree,     +23.8       0         +0.9    0          0 router  n/a    spine 5,562
+       resistance-aware global                                              markers,
+       route; routed, GDS;                                                  DRC 0
+       sign-off FAIL (IR,
+       record)
 =====  ==========================  ==========  ========  ======  =========  ========  =====  ===============
 
 1 GHz grade runs
@@ -295,6 +304,15 @@ U3     ``make signoff`` on a clean clone of         17 of 17 steps pass in 2 hou
                                                     SIGNOFF PASS; top setup
                                                     +45.4 ps SS, hold +4.0 ps;
                                                     signs the design off
+U4     ``make signoff`` on a clean clone of         first start stops at the top's
+       commit 0295016, resumed in the same clone    routing gate (-43.9 ps on
+       at 2d77f7a                                   ``trk_ready``); second start:
+                                                    partitions SIGNOFF PASS, tops
+                                                    setup +23.8 ps SS, hold +0.9 ps
+                                                    FF, fail IR (2.04% VSS) and
+                                                    ``record``; own clock arrival
+                                                    and flat timing miss on the
+                                                    routed tree's early rows
 =====  ===========================================  =================================
 
 Records
@@ -315,7 +333,7 @@ Records
   X5, S5 and V1)
 * The last two misses: ``trk_ready`` and the scan inputs' hold share (runs
   T8, R6 and X6)
-* Release runs (U1, U2 and U3)
+* Release runs (U1 to U4)
 * The 1 GHz grade (runs A0 to A11)
 
 The pictures in ``images/`` are drawn by ``make pictures``: the placed

@@ -282,14 +282,132 @@ documents (run K1). Each ended in SIGNOFF PASS:
    SIGNOFF PASS hru_layer_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS hru_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
+Run U4 (commits 0295016 and 2d77f7a)
+------------------------------------
+
+The run is the first build of the spine whose completion queue keeps the
+order in which slots completed (commit 6991473, design review row 54). It
+started in a clean clone of commit 0295016 with an empty build folder and
+was started again once in the same clone, so the top's stages from global
+route on were built in the second start.
+
+In the first start the partition was signed off (SIGNOFF PASS, setup
++65.7 ps SS, hold +10.6 ps FF, 35.49 mW) and the partition with the hit
+cap was built, but the top stopped at its routing gate::
+
+    Corner slow: setup WNS -43.9 TNS -2549.7, hold WNS 23.4 TNS 0.0 ps
+    Error: grt.tcl, 63 Global route leaves setup -43.9 ps at slow, so detailed routing is not started
+
+Every failing path runs from ``trk_ready`` to the lane buffers. The worst
+crosses 290 um of spine to lane 0's ``write_pointer``. The age matrix's 496
+registers sit at y = 180 to 240 um, on that path's way north. The layers
+that the global route gave the path's long nets were not read. The path had -18.8 ps
+after the tree on placement estimates, -56 ps at global route before
+repair and -43.9 ps after it. Each step of the second phase then tried to
+build the top's global route again side by side, so the run was stopped
+by hand.
+
+Commit 2d77f7a routes the most critical tenth of the nets first and on
+the less resistive layers (``global_route -resistance_aware
+-critical_nets_percentage 10``). Timed from the same clock tree database,
+outside the build first and then in the second start, which gave the same
+figures:
+
+==============================  ==============  ==============
+Global route                    Default         Resistance
+                                                aware
+==============================  ==============  ==============
+Setup at SS before repair       -33.7 ps [#]_   +29.9 ps
+Setup at SS after repair        -43.9 ps        +20.0 ps
+Hold at FF after repair         +15.0 ps        +15.1 ps
+Hold buffers added              154             21
+Overflow                        0               0
+Clock spread at SS              44.7 ps         37.1 ps
+==============================  ==============  ==============
+
+.. [#] against a reference register timed before the global route's
+   parasitics were read; -56 ps against the one used after repair.
+
+The second start kept the partition's files and the top up to its clock
+tree, rebuilt the top from global route on, and ended after 2 hours 43
+minutes with 11 of its 17 steps passed. The top's detailed route
+at 12 threads took 70 minutes and ended with no marker (13,832, 2,231,
+1,477, 28, 10, 6, 6 and 0 markers after its passes). The routed change
+swapped one cell.
+
+==============================  ========  ===========================================
+Step                            Result    Figures and cause
+==============================  ========  ===========================================
+``levels``                      pass      partition SIGNOFF PASS: setup +65.7 ps SS,
+                                          hold +10.6 ps FF, 35.49 mW (both starts)
+``hru-signoff``                 FAIL      setup +23.8 ps SS, hold +0.9 ps FF,
+                                          295.44 mW; fails ``ir`` (VSS 2.04%
+                                          against 1.5%) and ``record``
+``hru_layer_eco-signoff``       pass      SIGNOFF PASS: setup +40.6 ps, hold
+                                          +12.3 ps, 274 cells added, 0 resized
+``hru_eco-layout``              pass      no swap in the routed change
+``hru_eco-signoff``             FAIL      setup +26.2 ps SS, hold +0.9 ps FF,
+                                          294.12 mW, no change at the top; fails
+                                          ``ir`` (VSS 1.96%) and ``record``
+``final-checks``                pass      SLVT 0.3% partition, 2.4% top
+``hru-clocks``,                 FAIL      port registers up to 41.1 ps (SS) off
+``hru_eco-clocks``                        the mean against 30 ps
+``flat-timing``                 FAIL      2 of 8 sessions fail (func and shift at
+                                          SS): spine side of 48 partition outputs
+                                          down to -123.1 ps of hold against
+                                          -110 ps; whole unit setup +23.4 ps, hold
+                                          +9.1 ps
+``flat-timing-eco``             FAIL      the same two sessions: 31 outputs, up
+                                          to 10.5 ps over the share
+``scan-shift-hru_layer``,       pass      every chain shifts with no wrong bit
+``scan-shift-hru``,
+``scan-shift-hru_layer_eco``,
+``scan-shift-hru_eco``
+``fourstate``, ``proofs``       pass
+``views``                       pass      four hand-offs under ``build/handoff``
+==============================  ========  ===========================================
+
+The top's sign-off printed::
+
+    FAIL  ir           1 of 2 items passed, 1627 s
+            fail drop/VSS: 2.0437 % (at most 1.5), 14.3 mV at clkbuf_0_clk_spine_north_1 (212.382, 178.2)
+    SIGNOFF FAIL hru (not signed off): 28 passed; failed: ir, record; not applicable: frozen, antenna, rebuilt, faults
+
+The worst 20 um tile of the VSS drop map, at x = 200 to 220 um and y = 160
+to 180 um, reads 14.3 mV. The next reads 11.4 mV and the partitions 9.6 mV
+at most. That tile holds the completion queue's registers and 60 buffers of
+its gated clock trees, 22 of them BUFx12, beside the spine's north clock
+root. The clock's tree came out unbalanced between its rows after routing:
+rows 2 and 3 arrive at 520 to 525 ps and rows 0 and 1 at 548 and 567 ps at
+SS, where the global route's estimate spread all registers over 37.1 ps.
+The same early rows give the flat timing's hold miss on partition outputs.
+Neither cause was worked on in this run.
+
+Two more things were seen. The partition's and the top's ``record`` rows
+were renewed apart from the run: ``signoff --record`` on the partition and
+the partition with the hit cap, both SIGNOFF PASS with the figures above.
+A ``--record`` run of the top beside the top's own sign-off failed to start
+a bench run of its mutant check ("Text file busy", the command's fault seen
+in U2) and was stopped. In the top's sign-off, the command could not finish
+its analysis of the mutants' survivors on the loaded machine, so an SRAM
+address mutant that it sets aside by rule stayed a survivor (28 of 30,
+against 29 of 30 in U3).
+
+Note that ``flow/hru/finish.tcl`` reads the constraints before the
+extracted parasitics, so ``6_final_timing.rpt`` times input paths from a
+reference register estimated without them (618.3 against 576.8 ps) and
+reads -15.4 ps on ``hit_valid[0]``, where the change stage, the mode
+reports and the sign-off command give +26.0 ps in the flow's view and
++23.8 ps at sign-off.
+
 Release 1.0 beside the 1 GHz grade
 ----------------------------------
 
-The 1 GHz grade leaves release 1.0's design files as they are, so ``make
-signoff`` still rebuilds and signs off both 1.0 builds. Against commit
-67777bb, the release's RTL, constraints, flow scripts, scripts, tests,
-bench, patches and sign-off configurations differ only by new files and
-by the ``Makefile``'s two include lines and one more CI step::
+The 1 GHz grade leaves the 1.0 builds' design files as they are. Up to
+the completion order change (commit 6991473, run U4), the release's RTL,
+constraints, flow scripts, scripts, tests, bench, patches and sign-off
+configurations differed from commit 67777bb only by new files and by the
+``Makefile``'s two include lines and one more CI step::
 
     $ git diff --stat 67777bb -- rtl flow/hru flow/hru_layer flow/common flow/*.mk scripts tests tb model \
         eco design.json designs signoff/hru.toml signoff/hru_layer.toml signoff/hru_eco.toml \

@@ -10,18 +10,21 @@ keep-out on the spine.
 
 ![Routed top level, release run U3](runs/images/hru_routed_small.png)
 
-Serles-HRU is signed off, and this is release 1.0. Release run U3 (`make
-signoff` in a clean clone of commit 67777bb, with an empty build folder)
-built both levels and the hit cap's change from RTL to GDS and passed all
-seventeen of its steps in 2 hours 37 minutes. The sign-off command ends in
-SIGNOFF PASS on the partition, the top, the changed partition and the top
-around it, and flat timing of both builds, the clock arrival checks, the
-scan shift simulation of all four builds, the four-state simulation, the
-proofs, the final floorplan checks and `make views` pass in the same run.
-On the same build, `signoff run --release`, under which nothing may be
-open, also ends in SIGNOFF PASS at all four configurations (run K1).
-Release 1.0 is the hand-off of both builds that `make views` writes from
-that commit (see Release 1.0 below).
+Release 1.0 (design files of commit 67777bb) was signed off by release run
+U3, but its merge queued completion records lowest slot first, so a record
+could wait behind later ones without bound. The current design queues them
+in the order in which their slots completed (commit 6991473), which changes
+the top of both builds, and it is not signed off yet. Run U4 (`make
+signoff`, started in a clean clone of commit 0295016 and resumed in the
+same clone at 2d77f7a) signed off the partition and the partition with the
+hit cap again, and routed both tops with no router marker. The top ends in
+SIGNOFF FAIL on two checks: the static drop on VSS is 2.04% against 1.5%,
+at the completion queue's gated clock buffers in the middle of the spine,
+and `record`, whose top rows still hold release 1.0's figures. Its port
+registers also lie up to 41.1 ps from the mean clock arrival at SS against
+the project's own 30 ps (`make hru-clocks`), though within sign-off's
+55.6 ps. Every other check of the top passes, with setup +23.8 ps at SS
+and hold +0.9 ps at FF.
 
 A 1 GHz grade of the unit with the hit cap (release 1.1) is built and laid
 out at both levels, but it is not signed off. Its partition ends in SIGNOFF
@@ -34,61 +37,74 @@ below).
 
 ## Targets and results
 
-Figures come from release run U3 (commit 67777bb) unless the last column
-names another run. Every figure that U2 (commit 2d56758) also measured is
-the same in both runs except the partition's power, which moved by
-0.04 mW with the table model's start words. The run table and a record of
-each run are in `runs/`.
+Figures come from run U4, the current design, unless the last column names
+another run. Run U3 is release 1.0 (commit 67777bb), whose partitions are
+the same and whose top still queued completions lowest slot first. The run
+table and a record of each run are in `runs/`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, partition, routed and extracted | 1.111 ns at SS, 0.63 V, 100 C | setup +65.7 ps (SS), hold +10.6 ps (FF) | U3 |
-| Core clock, partition with the hit cap | 1.111 ns at SS | setup +40.6 ps (SS), hold +12.3 ps (FF) | U3 |
-| Core clock, top, routed and extracted | 1.111 ns at SS | setup +45.4 ps (SS), hold +4.0 ps (FF); with the hit cap the same | U3 |
-| Flat timing of the unit, both modes, SS and FF | no violation, each side within its share | 0 of 8 sessions fail in each build; whole unit setup +45.3 ps (SS), hold +3.8 ps (SS) and +6.4 ps (FF); no unconstrained endpoint | U3 |
-| Hit cap change, cells added or resized | at most 2% of the partition (320 of 16,009) | 274 added, 0 resized | U3 |
-| Sustained workload, four active walkers | at least 6 hits a cycle | 6.307 | U3 |
-| Road latency, no contention | at most 13 cycles | 10 | U3 |
-| Unit cells | about 192,000 and 48 SRAMs | 160,244 placed (8 x 16,009 and 32,172) and 48 SRAMs; 127,664 logic cells over both levels after synthesis (`all_levels_cells`) | U3 |
-| Partition utilization | 50% | 42.6% | U3 |
-| SLVT share, each level | at most 25% | 0.3% partition, 2.2% top | R5, U3 |
-| Coverage | 90% of lines and branches | top 99.7% and 99.7%, partition 100% and 100% | U3 |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 28 of 30, 20 of 20; with the hit cap 29 of 30, 20 of 20 (19 of 20 in U2, before the table model started with scrambled words); top 29 of 30, 19 of 20 | M3, U3 |
-| Static IR drop | 0.5% partition, 1.5% top | partition 0.40%, top 1.37% | U3 |
-| Clock slew at TT | at most 60 ps | partition 56.8 ps, with the hit cap 56.9 ps, top 29.3 ps | U3 |
-| Port registers off their mean clock arrival | at most 30 ps (own), 55.6 ps (sign-off) | partition 23.3 ps, top 27.1 ps (`make hru-clocks`) | U3 |
-| Hold buffers | none planned | partition 1,107, top 1,092 (port 455, scan 491, functional 146) | U3 |
-| Routing, DRC and LVS | clean | every level: no router marker, DRC 0, LVS pass | U3 |
-| Scan shift, every chain | no wrong bit | the partition's 4 chains, with and without the hit cap, and the top's 40 chains in both builds | U3 |
-| Power on the workload | none set | partition 35.5 mW, with the hit cap 35.4 mW, top 293.7 mW, with the hit cap 292.7 mW | U3 |
+| Core clock, partition, routed and extracted | 1.111 ns at SS, 0.63 V, 100 C | setup +65.7 ps (SS), hold +10.6 ps (FF) | U4 |
+| Core clock, partition with the hit cap | 1.111 ns at SS | setup +40.6 ps (SS), hold +12.3 ps (FF) | U4 |
+| Core clock, top, routed and extracted | 1.111 ns at SS | setup +23.8 ps (SS), hold +0.9 ps (FF); with the hit cap +26.2 ps and +0.9 ps | U4 |
+| Flat timing of the unit, both modes, SS and FF | no violation, each side within its share | 2 of 8 sessions fail in each build (func and shift at SS): the spine side of 48 partition outputs (31 with the hit cap) takes down to 13.1 ps more hold than its share; whole unit setup +23.4 ps (SS), hold +9.1 ps (SS) and +0.8 ps (FF); no unconstrained endpoint (missed) | U4 |
+| Hit cap change, cells added or resized | at most 2% of the partition (320 of 16,009) | 274 added, 0 resized | U4 |
+| Sustained workload, four active walkers | at least 6 hits a cycle | 6.307 | U4 |
+| Road latency, no contention | at most 13 cycles | 10 | U4 |
+| Unit cells | about 192,000 and 48 SRAMs | 162,853 placed (8 x 16,009 and 34,781) and 48 SRAMs; 130,064 logic cells over both levels after synthesis (`all_levels_cells`) | U4 |
+| Partition utilization | 50% | 42.6% | U4 |
+| SLVT share, each level | at most 25% | 0.3% partition, 2.4% top | U4 |
+| Coverage | 90% of lines and branches | top 99.7% and 99.7%, partition 100% and 100% | U4 |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 28 of 30, 20 of 20; with the hit cap 29 of 30, 20 of 20; top 28 of 30, 19 of 20 (the second survivor, an SRAM address bit, is one that the command sets aside, but its analysis timed out on the loaded machine) | U4 |
+| Static IR drop | 0.5% partition, 1.5% top | partition 0.40%, top 2.04% on VSS, with the hit cap 1.96% (both missed) | U4 |
+| Clock slew at TT | at most 60 ps | partition 56.8 ps, with the hit cap 56.9 ps, top 20.4 ps | U4 |
+| Port registers off their mean clock arrival | at most 30 ps (own), 55.6 ps (sign-off) | partition 23.3 ps, top 41.1 ps at SS (missed against the own limit) | U4 |
+| Hold buffers | none planned | partition 1,107, top 955 (port 399, scan 430, functional 126) | U4 |
+| Routing, DRC and LVS | clean | every level: no router marker, DRC 0, LVS pass | U4 |
+| Scan shift, every chain | no wrong bit | the partition's 4 chains, with and without the hit cap, and the top's 40 chains in both builds | U4 |
+| Power on the workload | none set | partition 35.5 mW, with the hit cap 35.4 mW, top 295.4 mW, with the hit cap 294.1 mW | U4 |
 
 The unit's size is set out in the specification (Floorplan, Size): the
 partition is 63% of its planned size after synthesis with the walker count
-at the top of its range, and the spine 1.7 times its planned size (27,197
+at the top of its range, and the spine 1.9 times its planned size (29,829
 cells after synthesis against 16,000).
 
 ## What is closed and what is open
 
 Closed: the specification and interface description, the Murphi models of
 the slot protocol and the table pipeline (`make model`), the RTL at full
-size, the testbench with its reference model (twelve runs, all pass),
-coverage and mutants at both levels, the constraints of both modes at both
-levels, the sign-off of the partition, the top, the changed partition and
-the top around it in one release run (U3), flat timing of both builds, the
-four-state reset simulation, the proof of the registered port enable
-(`make proofs`), the scan shift simulation of every build, the hit cap's
-specification, review, patches, bench and engineering change, and the
-hand-off views of both builds (`make views`).
+size with completion records in completion order, the testbench with its
+reference model (twelve runs, all pass, with the record order check in
+every run), coverage and mutants at both levels, the constraints of both
+modes at both levels, the sign-off of the partition and the changed
+partition (run U4), the four-state reset simulation, the proof of the
+registered port enable (`make proofs`), the scan shift simulation of every
+build, and the hit cap's specification, review, patches, bench and
+engineering change.
 
-Open:
+Open, with their rows in `signoff/pending`:
 
-* The partition's utilization is 42.6% against 50% (`signoff/pending`),
-  because the RTL is smaller than the plan's estimate and the 84 um table
-  macro sets the outline.
-* In run U2 the sign-off command once failed to start a bench run of its
-  own mutant check ("Text file busy") while other steps ran beside it. It
-  did not recur in U3. It is the command's fault, so it has no pending
-  row, and a later run may meet it again.
+* The top's static drop on VSS is 2.04% against 1.5%, and 1.96% with the
+  hit cap (run U4). The worst point lies among the completion queue's registers and
+  their 60 gated clock buffers, beside the spine's north clock root at
+  (212, 178) um, where one 20 um tile reads 14.3 mV against 11.4 mV and
+  less everywhere else. The age matrix, south of it, moved the queue
+  there. No fix has been tried yet.
+* The top's port registers lie up to 41.1 ps from the mean clock arrival
+  at SS against the project's own 30 ps (`make hru-clocks`), within
+  sign-off's 55.6 ps. The tree was balanced at global route, where its
+  registers spread over 37.1 ps, and the routed, extracted tree spreads
+  over 71.4 ps. The cause has not been found.
+* The `record` check of both tops, because the age matrix moved the top's
+  figures (29,829 cells after synthesis against 27,197, cell area 5,562
+  against 5,166 um2). The rows are to be renewed with `signoff --record`
+  on the top that signs off.
+* The partition's utilization is 42.6% against 50%, because the RTL is
+  smaller than the plan's estimate and the 84 um table macro sets the
+  outline.
+* The sign-off command's mutant check failed once to start a bench run
+  ("Text file busy") when a second top-level sign-off ran beside it (run
+  U4, as in U2). It is the command's fault, so it has no pending row.
 
 Two mutants that no port of the unit can observe are listed in the test
 plan at each level.
@@ -102,9 +118,9 @@ signed off, and its records run up to commit 80cb9f9. The commits between
 them change only the README, the run records under `runs/`, the run names
 in `doc/` and the wording of the utilization row in `signoff/pending`.
 
-The hand-off is built from commit 67777bb, not kept in the repository. `make
-signoff` rebuilds and judges both builds, and `make views` then writes the
-views that the integration notes describe, under `build/handoff` for the
+The hand-off is built from commit 67777bb, not kept in the repository. In a
+checkout of that commit, `make signoff` rebuilds and judges both builds,
+and `make views` then writes the views that the integration notes describe, under `build/handoff` for the
 frozen build and `build/handoff/eco` for the build with the hit cap:
 
 | View | Frozen build | With the hit cap |
@@ -138,12 +154,13 @@ that depends on a take kept for both outcomes, the link and road inputs
 and the north ports' enable restructured inside their stages, the track
 port's registers held beside its pins, and bumps on a 34.56 um pitch.
 
-Release 1.0's design files are unchanged: against commit 67777bb the RTL,
-constraints, flow scripts, bench and 1.0 sign-off configurations are the
-same, and the changes are new files (`flow/grade.mk`, `grade/`,
-`tests/lockstep*`, the grade's sign-off configurations), two include lines
-and one CI step in the `Makefile`, and rows in `runs/signoff.csv` and
-`signoff/pending`.
+The grade leaves the 1.0 builds' design files as they are. Its own files
+are `flow/grade.mk`, `grade/`, `tests/lockstep*` and the grade's sign-off
+configurations, with two include lines and one CI step in the `Makefile`.
+Every grade run listed below was built before the completion queue was
+ordered by completion time. `grade/rtl.patch` carries that order into the
+grade's merge, and the grade's bench and lockstep pass on it, but no grade
+layout has been built from it.
 
 Figures come from partition run A1b (commit 50f0347) and top run A4
 (commit 85c19b8), both made in clones, the top on A1b's partition, unless
@@ -230,10 +247,13 @@ in all beside the grade's layout, runs C9 and C10).
 
 ## RTL freeze
 
-The RTL is frozen as it stands in commit 7b47a69, where it last changed:
-`reset_sync` registers the port enable's reset terms, because run T4
-missed `road_ready` by 3.4 ps through the reset chain. Runs R3 and T5 are
-built from it, and the partition's RTL is unchanged since e24ebf6. The
+The RTL was frozen in commit 7b47a69, where `reset_sync` registers the
+port enable's reset terms, because run T4 missed `road_ready` by 3.4 ps
+through the reset chain. It last changed in commit 6991473, where
+`spine_merge` queues completion records in the order in which their slots
+completed, because the bench's record order check showed a completion
+held back behind 64 later ones (design review, row 54). That change is in
+the spine alone, and the partition's RTL is unchanged since e24ebf6. The
 measured partition has 2,278.0 um2 of standard cells (15,370 cells with the
 clock tree and repair buffers), 66.2 um2 of taps and 4,213.4 um2 of SRAM.
 At 50% utilization that asks for a 2:1 outline of about 160 x 80 um, which
