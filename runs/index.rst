@@ -337,6 +337,7 @@ Records
 * The 1 GHz grade (runs A0 to A11)
 
 The pictures in ``images/`` are drawn by ``make pictures``: the placed
-ones (``scripts/layout_picture.tcl``) from the stitched databases of
-release run U2, and the routed ones (``scripts/gds_picture.py``) from its
-GDS. Drawn again from release run U3, they are the same pixel for pixel.
+ones (``scripts/layout_picture.tcl``) from the stitched databases, and the
+routed ones (``scripts/gds_picture.py``) from the GDS. The partition's are
+from release run U2 (U3 drew them the same pixel for pixel), and the top's
+from run U4.

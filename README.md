@@ -8,7 +8,7 @@ eight copies of one layer partition (`hru_layer`, 48 SRAM macros in all)
 around a central spine (`hru`), with the west column mirrored and a sensor
 keep-out on the spine.
 
-![Routed top level, release run U3](runs/images/hru_routed_small.png)
+![Routed top level, run U4](runs/images/hru_routed_small.png)
 
 Release 1.0 (design files of commit 67777bb) was signed off by release run
 U3, but its merge queued completion records lowest slot first, so a record
