@@ -59,6 +59,6 @@ partition's views exist. The static drop at the top was estimated only with
 the flow's own analysis (0.90% on each rail with pads at the bump points and
 27 mW a partition), which is not the sign-off figure.
 
-The placed top of run U4, drawn by ``make pictures``. The spine is laid out as in these runs.
+The placed top of run U4, drawn by ``make pictures``.
 
 .. image:: images/hru_placed.png
