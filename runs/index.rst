@@ -184,6 +184,8 @@ C10    ``.ci/run`` on a clean clone of commit       6 passed, 0 failed in 27 min
        60cee23, empty ``HOME``, beside run A6       beside A6's global route
 C11    ``.ci/run`` on a clean clone of commit       6 passed, 0 failed in 29 minutes,
        d7a29f4, empty ``HOME``, beside run A8       beside A8's top placement
+C12    ``.ci/run`` on a clean clone of commit       6 passed, 0 failed in 17 minutes
+       d3228a6, empty ``HOME``, after run U4
 =====  ===========================================  =================================
 
 Function runs
