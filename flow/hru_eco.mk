@@ -26,11 +26,12 @@ hru_eco-layout: $(HRU_ECO_BUILD)/6_final.gds $(HRU_ECO_BUILD)/6_modes.done
 # Start from the frozen top's routed database
 # The top's cells and wires stay as they are only while the partition's abstract is the frozen one, so any
 # difference in outline, pins or blockages stops the build here. The copy takes the name that the repair scripts
-# read.
+# read, and the clock tree's branches come along for the repair's balance.
 $(HRU_ECO_BUILD)/5_2_route.odb: $(HRU_BUILD)/6_final.odb $(HRU_VIEWS)/hru_layer.lef $(HRU_ECO_VIEWS)/hru_layer.lef
 	mkdir -p $(HRU_ECO_BUILD)/logs
 	cmp $(HRU_VIEWS)/hru_layer.lef $(HRU_ECO_VIEWS)/hru_layer.lef \
 	  || { echo "hru_eco: the partition's abstract has changed, so the frozen top cannot be reused"; exit 1; }
+	cp $(HRU_BUILD)/5_1_cts_branches.tcl $(HRU_ECO_BUILD)/5_1_cts_branches.tcl
 	cp $(HRU_BUILD)/6_final.odb $@
 	echo "hru_eco: starting from $(HRU_BUILD)/6_final.odb"
 

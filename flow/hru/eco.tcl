@@ -95,6 +95,144 @@ proc swap_paths {side slower floor_corner floor} {
   return $swaps
 }
 
+# Balance the clock tree again on the extracted parasitics
+# Global route's estimate and the extraction disagree by region. The extracted wire capacitance of the north
+# trunk and of its rows' clock nets came out 25 to 40% below the estimate, and that of the south trunk, which
+# runs round the keep-out, up to 28% above it, so once routed rows 2 and 3 arrived 30 to 45 ps before rows 0
+# and 1 (run U4). Buffers cannot be added here, so the tree is balanced by flavour, level by level from the
+# trunk down: each step moves one buffer of a branch one flavour slower (SL, L, R) or faster, and a step that
+# does not bring the worse corner closer to its target is undone and ends the branch.
+source $build/5_1_cts_branches.tcl
+set flavour_order {SL L R}
+
+proc step_flavour {inst direction} {
+  set found [flavour [[$inst getMaster] getName]]
+  if {![llength $found]} {
+    return 0
+  }
+  set index [expr {[lsearch -exact $::flavour_order [lindex $found 1]] + $direction}]
+  if {$index < 0 || $index >= [llength $::flavour_order]} {
+    return 0
+  }
+  swap_flavour $inst [lindex $::flavour_order $index]
+}
+
+# A branch's buffer and the delay chain in front of it, the chain's first buffer first
+proc branch_cells {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no clock buffer $name"
+  }
+  set cells [list $inst]
+  set delay [delay_in_front [$inst findITerm A]]
+  while {$delay ne "NULL"} {
+    set cells [linsert $cells 0 $delay]
+    set delay [delay_in_front [$delay findITerm A]]
+  }
+  return $cells
+}
+
+# Mean arrivals (ps) at each corner: each branch of branch_registers, each row's spine registers (row,spine)
+# and partitions (row,partition), each half's partitions (north and south) and all partitions (partitions)
+proc tree_arrivals {} {
+  global branch_registers
+  set block [ord::get_db_block]
+  set registers [dict get [register_arrivals] clk]
+  set partitions [partition_arrivals]
+  set groups [dict create]
+  dict for {branch names} $branch_registers {
+    dict set groups $branch $names
+  }
+  dict for {name corners} $registers {
+    dict lappend groups [instance_row [$block findInst $name]],spine $name
+  }
+  set found [dict create]
+  foreach corner {slow fast} {
+    dict for {group names} $groups {
+      dict set found $group $corner [mean [lmap name $names {dict get $registers $name $corner}]]
+    }
+    set rows [dict create]
+    dict for {name corners} $partitions {
+      set row [instance_row [$block findInst $name]]
+      dict lappend rows $row,partition [dict get $corners $corner]
+      dict lappend rows [expr {$row >= 2 ? "north" : "south"}] [dict get $corners $corner]
+      dict lappend rows partitions [dict get $corners $corner]
+    }
+    dict for {group values} $rows {
+      dict set found $group $corner [mean $values]
+    }
+  }
+  return $found
+}
+
+# branches holds {label {cells target arrival}}, cells in the order in which they are stepped, and target and
+# arrival name keys of tree_arrivals. All branches of a level step at once, in rounds.
+proc balance_flavours {branches} {
+  set state [dict map {label branch} $branches {list Inf {} 0}]
+  set active [dict keys $branches]
+  while {[llength $active]} {
+    set arrivals [tree_arrivals]
+    set next {}
+    foreach label $active {
+      lassign [dict get $branches $label] cells target arrival
+      lassign [dict get $state $label] previous last steps
+      set goal [dict get $arrivals $target]
+      set error [dict map {corner value} [dict get $arrivals $arrival] {expr {[dict get $goal $corner] - $value}}]
+      set worse [expr {abs([dict get $error slow]) >= abs([dict get $error fast]) ? "slow" : "fast"}]
+      set worst [expr {abs([dict get $error $worse])}]
+      if {[llength $last] && $worst >= $previous} {
+        lassign $last inst old
+        swap_flavour $inst $old
+        incr steps -1
+        puts [format "eco: clock %-16s %+d flavour steps, about %.1f ps off" $label $steps $previous]
+        continue
+      }
+      set moved {}
+      if {$worst >= 1.0} {
+        set direction [expr {[dict get $error $worse] > 0 ? 1 : -1}]
+        foreach inst $cells {
+          set old [lindex [flavour [[$inst getMaster] getName]] 1]
+          if {[step_flavour $inst $direction]} {
+            set moved [list $inst $old]
+            break
+          }
+        }
+      }
+      if {![llength $moved]} {
+        puts [format "eco: clock %-16s %+d flavour steps, left %s" $label $steps \
+          [join [lmap {corner value} $error {format "%s %+.1f" $corner $value}] ", "]]
+        continue
+      }
+      dict set state $label [list $worst $moved [expr {$steps + 1}]]
+      lappend next $label
+    }
+    set active $next
+  }
+}
+
+report_clock_arrivals
+set halves [dict create]
+dict set halves north [list [branch_cells clk_north_buffer] partitions north]
+dict set halves south [list [branch_cells clk_south_buffer] partitions south]
+balance_flavours $halves
+set taps [dict create]
+for {set row 0} {$row < 4} {incr row} {
+  dict set taps tap_$row [list [branch_cells clk_tap_$row] [expr {$row >= 2 ? "north" : "south"}] $row,partition]
+}
+balance_flavours $taps
+set roots [dict create]
+for {set row 0} {$row < 4} {incr row} {
+  dict set roots row_$row [list [branch_cells clk_spine_root_buffer_$row] $row,partition $row,spine]
+}
+balance_flavours $roots
+set branches [dict create]
+foreach branch [dict keys $branch_registers] {
+  lassign [split $branch ,] row kind
+  dict set branches ${kind}_$row [list [branch_cells clk_${kind}_buffer_$row] $row,partition $branch]
+}
+balance_flavours $branches
+report_clock_arrivals
+
 # Fix hold with slower cells, while setup keeps its margin at SS
 set hold_swaps [swap_paths min 1 slow [expr {min(0.0, [worst slow max])}]]
 puts "eco: $hold_swaps cells slowed for hold"

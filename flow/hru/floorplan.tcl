@@ -77,12 +77,15 @@ puts "floorplan: sensor keep-out $keepout"
 
 # Cut the rows to the spine
 # Rows stop short of the partitions for pin access and are split around the keep-out, so the channels and die
-# margins stay plain.
+# margins stay plain. pdngen stops the spine's M5 straps up to 0.55 um short of the keep-out, so a rail in that
+# gap gets no via over the keep-out's width: the rows there are split too. In run U4 the first row north of the
+# keep-out sat on such a rail, and its cells, the spine's north clock root among them, dropped 14.3 mV on VSS.
 set row_west [expr {round(($spine_west + $row_halo) * $dbu)}]
 set row_east [expr {round(($spine_east - $row_halo) * $dbu)}]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set cut_west [expr {$keepout_x1 / $site_width * $site_width}]
 set cut_east [expr {($keepout_x2 + $site_width - 1) / $site_width * $site_width}]
+set gap [expr {round($keepout_rail_gap * $dbu)}]
 set segments 0
 foreach row [$block getRows] {
   set name [$row getName]
@@ -91,7 +94,7 @@ foreach row [$block getRows] {
   set y1 [[$row getBBox] yMin]
   set y2 [[$row getBBox] yMax]
   odb::dbRow_destroy $row
-  if {$y2 > $keepout_y1 && $y1 < $keepout_y2} {
+  if {$y2 > $keepout_y1 - $gap && $y1 < $keepout_y2 + $gap} {
     set spans [list [list $row_west $cut_west] [list $cut_east $row_east]]
   } else {
     set spans [list [list $row_west $row_east]]

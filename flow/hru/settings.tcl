@@ -21,6 +21,8 @@ set sensor_size {28 36}
 set sensor_halo 4
 set sensor_height 0.4
 set sensor_layers {M1 M2 M3 M4 M5 M6 M7}
+# Rows this close to the keep-out (um) are split round it, since their rails get no via to the M5 straps
+set keepout_rail_gap 0.55
 
 # Ports
 set pin_layer M5
