@@ -166,8 +166,9 @@ proc tree_arrivals {} {
 }
 
 # branches holds {label {cells target arrival}}, cells in the order in which they are stepped, and target and
-# arrival name keys of tree_arrivals. All branches of a level step at once, in rounds.
-proc balance_flavours {branches} {
+# arrival name keys of tree_arrivals. lead gives the ps by which each corner's arrival is aimed before its target,
+# and only its corners are judged. All branches of a level step at once, in rounds.
+proc balance_flavours {branches lead} {
   set state [dict map {label branch} $branches {list Inf {} 0}]
   set active [dict keys $branches]
   while {[llength $active]} {
@@ -176,9 +177,11 @@ proc balance_flavours {branches} {
     foreach label $active {
       lassign [dict get $branches $label] cells target arrival
       lassign [dict get $state $label] previous last steps
-      set goal [dict get $arrivals $target]
-      set error [dict map {corner value} [dict get $arrivals $arrival] {expr {[dict get $goal $corner] - $value}}]
-      set worse [expr {abs([dict get $error slow]) >= abs([dict get $error fast]) ? "slow" : "fast"}]
+      set error [dict map {corner ps} $lead {
+        expr {[dict get $arrivals $target $corner] - $ps - [dict get $arrivals $arrival $corner]}
+      }]
+      set worse [lindex [lsort -real -decreasing -stride 2 -index 1 [dict map {corner value} $error {
+        expr {abs($value)}}]] 0]
       set worst [expr {abs([dict get $error $worse])}]
       if {[llength $last] && $worst >= $previous} {
         lassign $last inst old
@@ -210,27 +213,34 @@ proc balance_flavours {branches} {
   }
 }
 
+# The trunk and the taps keep the partitions' rows together at both corners. The spine's registers are aimed
+# 8 ps before their row's partitions at SS alone: the routed tree's spine runs later against the partitions at
+# SS than at FF, by 14 ps in row 1, and the spine side's hold on partition outputs at SS is the tightest share
+# of the flat timing (1.9 ps over to 24.2 ps under in every row, where the inputs keep 60 ps at SS and 35 ps at
+# FF, on U4's routed database balanced at both corners).
 report_clock_arrivals
+set both {slow 0.0 fast 0.0}
+set spine_lead {slow 8.0}
 set halves [dict create]
 dict set halves north [list [branch_cells clk_north_buffer] partitions north]
 dict set halves south [list [branch_cells clk_south_buffer] partitions south]
-balance_flavours $halves
+balance_flavours $halves $both
 set taps [dict create]
 for {set row 0} {$row < 4} {incr row} {
   dict set taps tap_$row [list [branch_cells clk_tap_$row] [expr {$row >= 2 ? "north" : "south"}] $row,partition]
 }
-balance_flavours $taps
+balance_flavours $taps $both
 set roots [dict create]
 for {set row 0} {$row < 4} {incr row} {
   dict set roots row_$row [list [branch_cells clk_spine_root_buffer_$row] $row,partition $row,spine]
 }
-balance_flavours $roots
+balance_flavours $roots $spine_lead
 set branches [dict create]
 foreach branch [dict keys $branch_registers] {
   lassign [split $branch ,] row kind
   dict set branches ${kind}_$row [list [branch_cells clk_${kind}_buffer_$row] $row,partition $branch]
 }
-balance_flavours $branches
+balance_flavours $branches $spine_lead
 report_clock_arrivals
 
 # Fix hold with slower cells, while setup keeps its margin at SS
