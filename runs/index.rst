@@ -186,6 +186,9 @@ C11    ``.ci/run`` on a clean clone of commit       6 passed, 0 failed in 29 min
        d7a29f4, empty ``HOME``, beside run A8       beside A8's top placement
 C12    ``.ci/run`` on a clean clone of commit       6 passed, 0 failed in 17 minutes
        d3228a6, empty ``HOME``, after run U4
+C13    ``.ci/run`` on a clean clone of commit       6 passed, 0 failed in 23 minutes,
+       c17706a, empty ``HOME``, beside run U5       beside U5's partitions and top
+                                                    placement
 =====  ===========================================  =================================
 
 Function runs
