@@ -11,8 +11,9 @@ findings on the routed layouts and their fixes. Rows 40 to 46 come from a
 review of the 1 GHz grade's section of the specification and its patches,
 made against the requirements and those alone, rows 47 to 50 are the
 grade's cases that the plan asked to be shown, rows 51 to 53 are
-findings on the grade's routed layouts and their fixes, and row 54 is a
-fault found in the RTL after release 1.0. The
+findings on the grade's routed layouts and their fixes, row 54 is a
+fault found in the RTL after release 1.0, and rows 55 and 56 are findings
+on the top that carries its fix. The
 table keeps every finding, its failing case, the fix, and the test or run
 that covers it. Bench runs are named by their plusargs (see Test plan).
 
@@ -611,3 +612,38 @@ that covers it. Bench runs are named by their plusargs (see Test plan).
      - The record order check in every bench run and the completion order
        phase of the ``latency`` run (five runs failed on the old merge);
        the grade's lockstep; sign-off of the new tops (run U4)
+   * - 55
+     - The first row north of the sensor keep-out sits on a VSS rail that
+       the grid does not reach
+     - high
+     - pdngen stops the spine's M5 straps up to 0.55 um short of the
+       keep-out. The VSS rail on the keep-out's north edge (y = 178.2 um)
+       therefore had no via over the keep-out's 36 um width, and the cells
+       of that row, the spine's north clock root among them, dropped
+       14.3 mV (2.04%) on VSS in run U4, where every other point of the
+       top stayed at 9.6 mV or less.
+     - The floorplan splits every row within 0.55 um of the keep-out round
+       it, as it does the rows that cross it, so each full-width rail next
+       to the keep-out meets an M5 strap.
+     - The top's power grid database rebuilt on U4's netlist; sign-off's
+       static drop of a top built so has not run (run U5 stopped at
+       detailed routing)
+   * - 56
+     - The clock tree balanced at global route comes apart once extracted
+     - medium
+     - Global route's estimate put the north trunk's and its rows' clock
+       wire capacitance 25 to 40% above the extraction, and the south
+       trunk's, which runs round the keep-out, up to 28% below it. Rows 2
+       and 3 of the routed tree therefore arrived 30 to 45 ps before rows 0
+       and 1 (run U4): port registers up to 41.1 ps from the mean at SS,
+       and the spine side of 48 partition outputs over its hold share.
+     - The routed change balances the tree again on the extracted
+       parasitics before any other repair, moving buffers of the trunk,
+       the taps and each branch's delay chain one threshold flavour at a
+       time, so the layout keeps its cells and wires. It aims the spine's
+       registers 8 ps before their row's partitions at SS, where the spine
+       side's hold on partition outputs is the tightest share.
+     - ``make hru-clocks`` and ``make flat-timing`` on U4's routed database
+       with the change (spread 32.7 ps, port registers within 19.4 ps, flat
+       timing of func at SS and FF with no miss, run U4b); no top built
+       with it has been routed yet (run U5)

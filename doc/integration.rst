@@ -92,6 +92,10 @@ completion order (run U4, not signed off) has 541.9 ps at SS and 324.1 ps
 at FF on ``clk`` and 94.9 ps and 54.6 ps on ``pclk``, and its port
 registers lie up to 41.1 ps from the mean at SS, where the tree's rows 2
 and 3 arrive at 520 to 525 ps and rows 0 and 1 at 548 and 567 ps.
+Balanced again on its extracted parasitics by the flow's routed change
+(run U4b), the same layout has 533.1 ps at SS and 322.0 ps at FF on
+``clk``, and its port registers lie within 19.4 ps of the mean. No top
+built with that change has been signed off.
 
 The project budgets the other top ports itself, from the same mean arrival:
 

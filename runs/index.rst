@@ -89,6 +89,15 @@ U4     the same from the tree,     +23.8       0         +0.9    0          0 ro
        route; routed, GDS;                                                  DRC 0
        sign-off FAIL (IR,
        record)
+U4b    U4's routed top, the        +38.1       0         +9.4    0          U4's      n/a    spine 5,562
+       routed change balancing     flow's                                   wiring
+       the tree by flavour; flat   view
+       timing of func passes;
+       sign-off not run
+U5     top with the rows split     +10.3 at    0         +15.0   0          2 shorts  n/a    not
+       off the keep-out's edge;    global                at                 after 64         measured
+       detailed route left 2       route                 GRT                passes
+       shorts; stopped
 =====  ==========================  ==========  ========  ======  =========  ========  =====  ===============
 
 1 GHz grade runs
@@ -318,6 +327,12 @@ U4     ``make signoff`` on a clean clone of         first start stops at the top
                                                     ``record``; own clock arrival
                                                     and flat timing miss on the
                                                     routed tree's early rows
+U5     ``make signoff`` on a clean clone of         partition SIGNOFF PASS as in U4;
+       commit c17706a                               the top passes its routing gate,
+                                                    its detailed route leaves 2
+                                                    shorts; stopped by hand when the
+                                                    second phase began to route the
+                                                    top again four times over
 =====  ===========================================  =================================
 
 Records
@@ -338,7 +353,7 @@ Records
   X5, S5 and V1)
 * The last two misses: ``trk_ready`` and the scan inputs' hold share (runs
   T8, R6 and X6)
-* Release runs (U1 to U4)
+* Release runs (U1 to U5, and U4b on U4's routed top)
 * The 1 GHz grade (runs A0 to A11)
 
 The pictures in ``images/`` are drawn by ``make pictures``: the placed

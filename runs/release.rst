@@ -400,6 +400,101 @@ reads -15.4 ps on ``hit_valid[0]``, where the change stage, the mode
 reports and the sign-off command give +26.0 ps in the flow's view and
 +23.8 ps at sign-off.
 
+The causes of U4's misses, read on its databases
+------------------------------------------------
+
+Static drop. Every point over 10.5 mV lies on one rail: the VSS rail at
+y = 178.2 um, the south edge of the first row north of the sensor
+keep-out, between x = 190 and 232 um. The worst is 14.3 mV at the spine's
+north clock root and 13.7 mV at its neighbours; the next points off that
+rail read 9.6 mV, in a partition. In the top's power grid database, the
+spine's VSS straps on M5 start at y = 178.717 um over the keep-out's
+width, so that rail had no via to them there, and its cells drew their
+current along 18 um of M1 and M2 rail to the straps beyond the keep-out.
+pdngen stops the M5 straps up to 0.55 um short of the keep-out (0.225 to
+0.549 um on its four edges). Commit b1d2624 splits every row within
+0.55 um of the keep-out round it; rebuilt on U4's netlist, every
+full-width rail next to the keep-out then meets an M5 strap of its net.
+
+Clock rows. The same clock path to a row 3 register and to a row 1
+register, timed on the global route's parasitics and on the extraction,
+differ stage by stage on the north side only: the north trunk net's wire
+capacitance is 18.1 fF at global route and 12.6 fF extracted, row 3's and
+row 2's tap nets 15.8 and 16.0 fF against 9.7 and 11.8 fF, and the row 3
+spine tree's nets 30 to 50% less as well, while the south trunk reads
+21.6 against 22.7 fF and row 1's spine root 16.0 against 20.4 fF. The
+routed lengths and layers of the trunk nets match their guides (118 um
+on M6 and M7 north, 137 um south), so the estimate's fixed capacitance
+per micron is what misses: the extraction reads 0.11 fF/um on the north
+trunk and 0.17 fF/um on the south one. The routed tree was therefore 32 ps
+faster to row 3 than the tree that the global route balanced.
+
+Run U4b: the routed change balanced by flavour, on U4's database
+----------------------------------------------------------------
+
+Commits b1d2624 and c17706a balance the routed tree again on the
+extracted parasitics, as the first part of the routed change
+(``flow/hru/eco.tcl``): the trunk and the taps keep the partitions' rows
+together at both corners, and each row's spine root and branches aim the
+spine's registers 8 ps before that row's partitions at SS. Each step moves
+one buffer one threshold flavour, so the layout keeps its cells and wires.
+Run outside the build on U4's routed top (``5_2_route.odb``), with
+``finish.tcl``, ``scripts/clock_report.tcl`` and ``make flat-timing``
+(func only) after it:
+
+==============================  ==============  ==============
+Figure                          U4              U4b
+==============================  ==============  ==============
+Swaps in the routed change      1               19
+Clock spread at SS              71.4 ps         32.7 ps
+Port registers off the mean     41.1 ps         19.4 ps
+Setup at SS (flow's view)       +26.0 ps        +38.1 ps
+Hold at SS and FF               -1.4, +0.5 ps   +13.5, +9.4 ps
+Flat timing, func at SS         fails           passes
+Flat timing, func at FF         passes          passes
+Out hold margin at SS           -13.1 ps        +20.1 ps
+In hold margin at FF            35.6 ps         32.0 ps
+==============================  ==============  ==============
+
+A first try (commit b1d2624) balanced the spine at both corners. It gave a
+spread of 37.1 ps and port registers within 21.5 ps, but left the spine
+side of seven ``u_layer6`` outputs 1.9 ps over their hold share at SS,
+because the routed tree's spine runs later against its partitions at SS
+than at FF. Hence the 8 ps lead at SS.
+
+The change stage took 9.5 minutes at 8 threads, against 3 minutes before.
+Shift mode, flat timing of the build with the hit cap and sign-off were
+not run on U4b.
+
+Run U5 (commit c17706a)
+-----------------------
+
+``make signoff`` in a clean clone of commit c17706a, with an empty build
+folder, from 22:09. CI run C13 ran beside its first 40 minutes.
+
+The partition signed off as in U4 (SIGNOFF PASS, setup +65.7 ps SS, hold
++10.6 ps FF, 35.49 mW). The top with the rows split off the keep-out's
+edge placed, built its tree and passed its routing gate (setup +10.3 ps at
+SS and hold +15.0 ps at FF after repair, no overflow). Its clock tree at
+global route spread its rows' spine means over 550.0 to 559.4 ps at SS.
+
+Detailed routing at 12 threads ended after 64 passes with 2 markers
+(13,820, 2,118, 1,508, 56, 9, 6, 5, 5, then 4 for over 40 passes, then
+2), so the stage stopped with ``Detailed routing left 2 violations``. Both
+are shorts on M6 between ``clk_row_1`` and ``u_layer2``'s blockage, 0.2 um
+wide at the partition's east edge (x = 181.24 to 181.44 um, y = 153.0 and
+180.3 um): the M6 ends of the net's vias down from M7 reach into the
+partition. The release's second phase then started its seven steps, and
+four of them began the top's detailed route again side by side, into the
+same files, so the run was stopped by hand.
+
+A second try on the failed database, with only ``clk_row_1``'s wires taken
+away (``flow/hru/route_repair.tcl``), stopped at once on a pin of an
+untouched net without an access point (DRT-1231), the fault that the
+closing notes of the sign-off command describe for a routed block.
+``scripts/route_repair.sh`` now adds each such pin's net to the nets
+routed again and tries once more; its result is given in the README.
+
 Release 1.0 beside the 1 GHz grade
 ----------------------------------
 

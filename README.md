@@ -17,14 +17,24 @@ in the order in which their slots completed (commit 6991473), which changes
 the top of both builds, and it is not signed off yet. Run U4 (`make
 signoff`, started in a clean clone of commit 0295016 and resumed in the
 same clone at 2d77f7a) signed off the partition and the partition with the
-hit cap again, and routed both tops with no router marker. The top ends in
-SIGNOFF FAIL on two checks: the static drop on VSS is 2.04% against 1.5%,
-at the completion queue's gated clock buffers in the middle of the spine,
-and `record`, whose top rows still hold release 1.0's figures. Its port
-registers also lie up to 41.1 ps from the mean clock arrival at SS against
-the project's own 30 ps (`make hru-clocks`), though within sign-off's
-55.6 ps. Every other check of the top passes, with setup +23.8 ps at SS
-and hold +0.9 ps at FF.
+hit cap again, and routed both tops with no router marker. The top ended in
+SIGNOFF FAIL on the static drop on VSS (2.04% against 1.5%) and on
+`record`, and missed the project's own clock arrival limit and the flat
+timing's hold shares. Every other check of the top passed, with setup
++23.8 ps at SS and hold +0.9 ps at FF.
+
+The causes of U4's misses were found on its databases, and the flow now
+mends them (`runs/release.rst`): the first row north of the sensor
+keep-out sat on a VSS rail that the grid did not reach (commit b1d2624
+splits that row off), and the global route's estimate misplaced the clock
+rows by up to 32 ps, so the routed change now balances the tree again on
+the extracted parasitics by swapping threshold flavours (commits b1d2624
+and c17706a). On U4's routed top that change alone brings the port
+registers within 19.4 ps of the mean and flat timing of func at SS and FF
+to no miss (run U4b). Run U5 (`make signoff` in a clean clone of c17706a)
+signed the partition off again and passed the top's routing gate, but its
+detailed route left 2 shorts between a clock net and a partition's edge,
+so no top with the fixes has been signed off.
 
 A 1 GHz grade of the unit with the hit cap (release 1.1) is built and laid
 out at both levels, but it is not signed off. Its partition ends in SIGNOFF
@@ -58,7 +68,7 @@ table and a record of each run are in `runs/`.
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 28 of 30, 20 of 20; with the hit cap 29 of 30, 20 of 20; top 28 of 30, 19 of 20 (the second survivor, an SRAM address bit, is one that the command sets aside, but its analysis timed out on the loaded machine) | U4 |
 | Static IR drop | 0.5% partition, 1.5% top | partition 0.40%, top 2.04% on VSS, with the hit cap 1.96% (both missed) | U4 |
 | Clock slew at TT | at most 60 ps | partition 56.8 ps, with the hit cap 56.9 ps, top 20.4 ps | U4 |
-| Port registers off their mean clock arrival | at most 30 ps (own), 55.6 ps (sign-off) | partition 23.3 ps, top 41.1 ps at SS (missed against the own limit) | U4 |
+| Port registers off their mean clock arrival | at most 30 ps (own), 55.6 ps (sign-off) | partition 23.3 ps, top 41.1 ps at SS (missed against the own limit); 19.4 ps with the flow's routed balance on the same layout | U4, U4b |
 | Hold buffers | none planned | partition 1,107, top 955 (port 399, scan 430, functional 126) | U4 |
 | Routing, DRC and LVS | clean | every level: no router marker, DRC 0, LVS pass | U4 |
 | Scan shift, every chain | no wrong bit | the partition's 4 chains, with and without the hit cap, and the top's 40 chains in both builds | U4 |
@@ -77,7 +87,7 @@ size with completion records in completion order, the testbench with its
 reference model (twelve runs, all pass, with the record order check in
 every run), coverage and mutants at both levels, the constraints of both
 modes at both levels, the sign-off of the partition and the changed
-partition (run U4), the four-state reset simulation, the proof of the
+partition (runs U4 and U5), the four-state reset simulation, the proof of the
 registered port enable (`make proofs`), the scan shift simulation of every
 build, and the hit cap's specification, review, patches, bench and
 engineering change.
@@ -85,16 +95,27 @@ engineering change.
 Open, with their rows in `signoff/pending`:
 
 * The top's static drop on VSS is 2.04% against 1.5%, and 1.96% with the
-  hit cap (run U4). The worst point lies among the completion queue's registers and
-  their 60 gated clock buffers, beside the spine's north clock root at
-  (212, 178) um, where one 20 um tile reads 14.3 mV against 11.4 mV and
-  less everywhere else. The age matrix, south of it, moved the queue
-  there. No fix has been tried yet.
+  hit cap (run U4). Every point over 10.5 mV lies on the VSS rail of the
+  first row north of the sensor keep-out, which had no via to the M5
+  straps over the keep-out's width; the spine's north clock root sat on
+  it. The floorplan now leaves rows that close to the keep-out out
+  (commit b1d2624), and every full-width rail beside it then meets a
+  strap, but no top built so has been routed and signed off.
 * The top's port registers lie up to 41.1 ps from the mean clock arrival
   at SS against the project's own 30 ps (`make hru-clocks`), within
-  sign-off's 55.6 ps. The tree was balanced at global route, where its
-  registers spread over 37.1 ps, and the routed, extracted tree spreads
-  over 71.4 ps. The cause has not been found.
+  sign-off's 55.6 ps, and flat timing fails 2 of 8 sessions in each build
+  on the spine side's hold share of partition outputs (run U4). The
+  global route's estimate put the north clock rows' wire capacitance 25
+  to 40% above the extraction, so rows 2 and 3 arrived early once routed.
+  The routed change now balances the tree on the extracted parasitics
+  (commits b1d2624 and c17706a); on U4's routed top it gives 19.4 ps and
+  no flat-timing miss in func at SS and FF (run U4b, shift and the build
+  with the hit cap not run).
+* No top with these fixes is routed: run U5's detailed route left 2 shorts
+  on M6 between `clk_row_1` and `u_layer2`'s blockage at the partition's
+  edge after 64 passes. A second try on only that net stopped on a pin of
+  another net without an access point (DRT-1231); `scripts/route_repair.sh`
+  retries with each such pin's net routed again (see Building).
 * The `record` check of both tops, because the age matrix moved the top's
   figures (29,829 cells after synthesis against 27,197, cell area 5,562
   against 5,166 um2). The rows are to be renewed with `signoff --record`
@@ -317,6 +338,13 @@ U3) to 5 hours 5 minutes (a clean rebuild of commit 80cb9f9 on another
 machine of the same size), because such machines are shared.
 Two top-level sign-off runs side by side fit in that memory, and three
 did not.
+
+Where the top's detailed route ends with router markers, the stage routes
+the nets that the router's report names once more on the failed database
+(`scripts/route_repair.sh` and `flow/hru/route_repair.tcl`); when that
+second route stops on a pin without an access point, the pin's net is
+routed again as well, up to 20 tries. It was written after run U5, whose
+route left 2 shorts, and no try of it has yet ended in a routed top.
 
 Results go to `build/`, which is not kept. The documents are in `doc/`: the
 specification, the interface description, the integration notes, the
