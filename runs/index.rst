@@ -198,6 +198,9 @@ C12    ``.ci/run`` on a clean clone of commit       6 passed, 0 failed in 17 min
 C13    ``.ci/run`` on a clean clone of commit       6 passed, 0 failed in 23 minutes,
        c17706a, empty ``HOME``, beside run U5       beside U5's partitions and top
                                                     placement
+C14    ``.ci/run`` on a clean clone of commit       6 passed, 0 failed in 21 minutes,
+       75e52c5, empty ``HOME``                      beside the top's second route
+                                                    (``scripts/route_repair.sh``)
 =====  ===========================================  =================================
 
 Function runs
