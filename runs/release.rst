@@ -493,7 +493,13 @@ away (``flow/hru/route_repair.tcl``), stopped at once on a pin of an
 untouched net without an access point (DRT-1231), the fault that the
 closing notes of the sign-off command describe for a routed block.
 ``scripts/route_repair.sh`` now adds each such pin's net to the nets
-routed again and tries once more; its result is given in the README.
+routed again and tries once more. Run on U5's failed database outside the
+build, its first two tries each stopped on one more pin without an access
+point (``g_entry[3].word[22]`` of lane 1's buffer, then
+``g_entry[6].word[11]`` of lane 2's), about 7 minutes a try. The third
+passed pin access and routed the whole top again: 1,311 markers after its
+first pass. It had not ended when these records were written, so no top
+with the fixes of commits b1d2624 and c17706a has been routed.
 
 Release 1.0 beside the 1 GHz grade
 ----------------------------------

@@ -344,7 +344,10 @@ the nets that the router's report names once more on the failed database
 (`scripts/route_repair.sh` and `flow/hru/route_repair.tcl`); when that
 second route stops on a pin without an access point, the pin's net is
 routed again as well, up to 20 tries. It was written after run U5, whose
-route left 2 shorts, and no try of it has yet ended in a routed top.
+route left 2 shorts, and no try of it has yet ended in a routed top: on
+U5's failed database the first two tries each stopped on one more such
+pin, and the third began routing, with 1,311 markers after its first pass
+over the whole top, when this was written.
 
 Results go to `build/`, which is not kept. The documents are in `doc/`: the
 specification, the interface description, the integration notes, the
