@@ -84,6 +84,34 @@ foreach net [cone_nets trk_ready] {
 }
 puts "route: $spaced_nets nets from trk_ready routed at double spacing"
 
+# No via from M7 over a partition
+# The partitions' abstracts block M1 to M6, and M7 crosses over them. A via from M7 down over a partition puts
+# its M6 end on that blockage: after 64 passes the router left two such shorts on clk_row_1, whose M7 ran on the
+# free tracks between u_layer2's last M7 strap and its spine-facing edge (run U5). V6 is blocked over each
+# partition and 0.04 um round it, as far as a via's M6 end and the M6 spacing reach, and so are those M7
+# tracks, from the spine-facing edge 0.3 um inward.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set via_margin [expr {round(0.04 * $dbu)}]
+set edge_inner [expr {round(0.3 * $dbu)}]
+set edge_outer [expr {round(0.02 * $dbu)}]
+set die_centre [expr {([[[ord::get_db_block] getDieArea] xMin] + [[[ord::get_db_block] getDieArea] xMax]) / 2}]
+set tech [ord::get_db_tech]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "hru_layer"} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create [ord::get_db_block] [$tech findLayer V6] [expr {[$box xMin] - $via_margin}] \
+    [expr {[$box yMin] - $via_margin}] [expr {[$box xMax] + $via_margin}] [expr {[$box yMax] + $via_margin}]
+  if {[$box xMax] <= $die_centre} {
+    set x1 [expr {[$box xMax] - $edge_inner}]
+    set x2 [expr {[$box xMax] + $edge_outer}]
+  } else {
+    set x1 [expr {[$box xMin] - $edge_outer}]
+    set x2 [expr {[$box xMin] + $edge_inner}]
+  }
+  odb::dbObstruction_create [ord::get_db_block] [$tech findLayer M7] $x1 [$box yMin] $x2 [$box yMax]
+}
+puts "route: V6 blocked over [llength [lsearch -all [lmap i [[ord::get_db_block] getInsts] {[$i getMaster] getName}] hru_layer]] partitions"
+
 # Detailed routing
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 detailed_route -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
