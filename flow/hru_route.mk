@@ -34,14 +34,11 @@ $(HRU_BUILD)/5_1_grt.odb: $(HRU_BUILD)/5_1_grt_clock.odb $(HRU_FLOW)/grt.tcl $(H
 # The detailed router takes most of the top's run time, so it has more threads than the other stages.
 HRU_ROUTE_THREADS := 12
 
-# Where the router leaves violations, the nets that its report names are routed once more
-# (scripts/route_repair.sh, which runs route_repair.tcl).
-$(HRU_BUILD)/5_2_route.odb: $(HRU_BUILD)/5_1_grt.odb $(HRU_FLOW)/route.tcl $(HRU_FLOW)/route_repair.tcl \
-    scripts/route_repair.sh scripts/check_top_floorplan.tcl $(HRU_ROUTE_COMMON)
+$(HRU_BUILD)/5_2_route.odb: $(HRU_BUILD)/5_1_grt.odb $(HRU_FLOW)/route.tcl scripts/check_top_floorplan.tcl \
+    $(HRU_ROUTE_COMMON)
 	rm -f $(HRU_BUILD)/5_2_route_failed.odb
-	$(HRU_OPENROAD:$(HRU_THREADS)=$(HRU_ROUTE_THREADS)) $(HRU_FLOW)/route.tcl 2>&1 | tee $(HRU_BUILD)/logs/5_2_route.log \
-	  || HRU_BUILD=$(HRU_BUILD) HRU_VIEWS=$(HRU_VIEWS) \
-	  scripts/route_repair.sh $(HRU_BUILD)/logs/5_2_route_repair.log $(HRU_ROUTE_THREADS)
+	$(HRU_OPENROAD:$(HRU_THREADS)=$(HRU_ROUTE_THREADS)) $(HRU_FLOW)/route.tcl 2>&1 \
+	  | tee $(HRU_BUILD)/logs/5_2_route.log
 	openroad -exit -no_init -no_splash -threads $(HRU_THREADS) -db $@ scripts/check_top_floorplan.tcl \
 	  2>&1 | tee $(HRU_BUILD)/logs/5_2_check.log || { rm -f $@; exit 1; }
 

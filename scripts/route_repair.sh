@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # Second try of the top's detailed routing on the nets that the router left with violations
 # Runs flow/hru/route_repair.tcl, and after each stop on a pin without an access point (DRT-1231) adds that
-# pin to REPAIR_PINS and tries again, up to 20 times. Usage: route_repair.sh LOG THREADS
+# pin to REPAIR_PINS and tries again, up to 20 times. Usage: HRU_BUILD=... HRU_VIEWS=... route_repair.sh LOG THREADS
+# Outside the build since the top's detailed route ends with no marker (flow/hru/route.tcl); commit 15849c5
+# runs it from the 5_2_route.odb rule.
 set -uo pipefail
 log=$1
 threads=$2

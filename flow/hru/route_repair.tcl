@@ -1,4 +1,6 @@
 # Top detailed routing, second try on the nets that the router left with violations
+# Outside the build: the top's detailed route ends with no marker since commit 07866ad keeps M7 vias off the
+# partitions. Commit 15849c5 runs it from the 5_2_route.odb rule, through scripts/route_repair.sh.
 
 set flow [file dirname [file normalize [info script]]]
 source $flow/settings.tcl
