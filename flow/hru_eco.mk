@@ -36,11 +36,12 @@ $(HRU_ECO_BUILD)/5_2_route.odb: $(HRU_BUILD)/6_final.odb $(HRU_VIEWS)/hru_layer.
 	echo "hru_eco: starting from $(HRU_BUILD)/6_final.odb"
 
 # Time the top on the new views, and swap threshold voltages where it misses
-# Only failing paths are touched, so a top that meets timing on the new views comes out unchanged, with an empty
-# list of swaps in 5_3_eco_swaps.tcl.
+# The clock tree is kept as the frozen top's change balanced it (HRU_KEEP_TREE), and only failing paths are
+# touched, so a top that meets timing on the new views comes out unchanged, with an empty list of swaps in
+# 5_3_eco_swaps.tcl.
 $(HRU_ECO_BUILD)/5_3_eco.odb: $(HRU_ECO_BUILD)/5_2_route.odb $(HRU_FLOW)/eco.tcl $(HRU_FLOW)/eco_apply.tcl \
     $(HRU_ECO_COMMON)
-	$(HRU_ECO_OPENROAD) $(HRU_FLOW)/eco.tcl 2>&1 | tee $(HRU_ECO_BUILD)/logs/5_3_eco.log
+	HRU_KEEP_TREE=1 $(HRU_ECO_OPENROAD) $(HRU_FLOW)/eco.tcl 2>&1 | tee $(HRU_ECO_BUILD)/logs/5_3_eco.log
 	$(HRU_ECO_OPENROAD) $(HRU_FLOW)/eco_apply.tcl 2>&1 | tee $(HRU_ECO_BUILD)/logs/5_3_eco_apply.log
 	openroad -exit -no_init -no_splash -threads $(HRU_THREADS) -db $@ scripts/check_top_floorplan.tcl \
 	  2>&1 | tee $(HRU_ECO_BUILD)/logs/5_3_check.log || { rm -f $@; exit 1; }

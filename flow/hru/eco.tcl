@@ -218,30 +218,36 @@ proc balance_flavours {branches lead} {
 # SS than at FF, by 14 ps in row 1, and the spine side's hold on partition outputs at SS is the tightest share
 # of the flat timing (1.9 ps over to 24.2 ps under in every row, where the inputs keep 60 ps at SS and 35 ps at
 # FF, on U4's routed database balanced at both corners).
+# The top with the hit cap sets HRU_KEEP_TREE: it reuses the frozen top as routed, and its sign-off holds the
+# frozen top's clock tree, so only the paths that fail on the changed partition's views are swapped there.
 report_clock_arrivals
-set both {slow 0.0 fast 0.0}
-set spine_lead {slow 8.0}
-set halves [dict create]
-dict set halves north [list [branch_cells clk_north_buffer] partitions north]
-dict set halves south [list [branch_cells clk_south_buffer] partitions south]
-balance_flavours $halves $both
-set taps [dict create]
-for {set row 0} {$row < 4} {incr row} {
-  dict set taps tap_$row [list [branch_cells clk_tap_$row] [expr {$row >= 2 ? "north" : "south"}] $row,partition]
+if {![info exists ::env(HRU_KEEP_TREE)]} {
+  set both {slow 0.0 fast 0.0}
+  set spine_lead {slow 8.0}
+  set halves [dict create]
+  dict set halves north [list [branch_cells clk_north_buffer] partitions north]
+  dict set halves south [list [branch_cells clk_south_buffer] partitions south]
+  balance_flavours $halves $both
+  set taps [dict create]
+  for {set row 0} {$row < 4} {incr row} {
+    dict set taps tap_$row [list [branch_cells clk_tap_$row] [expr {$row >= 2 ? "north" : "south"}] $row,partition]
+  }
+  balance_flavours $taps $both
+  set roots [dict create]
+  for {set row 0} {$row < 4} {incr row} {
+    dict set roots row_$row [list [branch_cells clk_spine_root_buffer_$row] $row,partition $row,spine]
+  }
+  balance_flavours $roots $spine_lead
+  set branches [dict create]
+  foreach branch [dict keys $branch_registers] {
+    lassign [split $branch ,] row kind
+    dict set branches ${kind}_$row [list [branch_cells clk_${kind}_buffer_$row] $row,partition $branch]
+  }
+  balance_flavours $branches $spine_lead
+  report_clock_arrivals
+} else {
+  puts "eco: the clock tree is kept as it is (HRU_KEEP_TREE)"
 }
-balance_flavours $taps $both
-set roots [dict create]
-for {set row 0} {$row < 4} {incr row} {
-  dict set roots row_$row [list [branch_cells clk_spine_root_buffer_$row] $row,partition $row,spine]
-}
-balance_flavours $roots $spine_lead
-set branches [dict create]
-foreach branch [dict keys $branch_registers] {
-  lassign [split $branch ,] row kind
-  dict set branches ${kind}_$row [list [branch_cells clk_${kind}_buffer_$row] $row,partition $branch]
-}
-balance_flavours $branches $spine_lead
-report_clock_arrivals
 
 # Fix hold with slower cells, while setup keeps its margin at SS
 set hold_swaps [swap_paths min 1 slow [expr {min(0.0, [worst slow max])}]]
