@@ -4,19 +4,19 @@ hru,bench_hits_per_cycle,6.307
 hru,bench_road_latency_cycles,10
 hru,bench_steady_end_ns,3568.4
 hru,bench_steady_start_ns,1953
-hru,cell_area_um2,5166.35
+hru,cell_area_um2,5553.29
 hru,core_area_um2,164410
 hru,die_area_um2,165288
 hru,excepted_endpoints,1074
 hru,exceptions,15
-hru,hold_slack_ns,0.004005
+hru,hold_slack_ns,0.006892
 hru,max_delays_ns,11.111
 hru,period_ns,1.111
-hru,power_mw,293.806
-hru,setup_slack_ns,0.045427
-hru,synth_cells,27197
-hru,timed_endpoints,32048
-hru,wire_length_um,346347
+hru,power_mw,295.456
+hru,setup_slack_ns,0.009804
+hru,synth_cells,29829
+hru,timed_endpoints,34048
+hru,wire_length_um,366597
 hru_1ghz,bench_cycles,4461
 hru_1ghz,bench_hits_per_cycle,6.307
 hru_1ghz,bench_road_latency_cycles,10
