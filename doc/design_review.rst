@@ -12,10 +12,10 @@ review of the 1 GHz grade's section of the specification and its patches,
 made against the requirements and those alone, rows 47 to 50 are the
 grade's cases that the plan asked to be shown, rows 51 to 53 are
 findings on the grade's routed layouts and their fixes, row 54 is a
-fault found in the RTL after release 1.0, and rows 55 and 56 are findings
-on the top that carries its fix. The
-table keeps every finding, its failing case, the fix, and the test or run
-that covers it. Bench runs are named by their plusargs (see Test plan).
+fault found in the RTL after release 1.0, and rows 55 to 58 are findings
+on the top that carries its fix. The table keeps every finding, its
+failing case, the fix, and the test or run that covers it. Bench runs are
+named by their plusargs (see Test plan).
 
 .. list-table::
    :header-rows: 1
@@ -611,7 +611,7 @@ that covers it. Bench runs are named by their plusargs (see Test plan).
        cycle as before.
      - The record order check in every bench run and the completion order
        phase of the ``latency`` run (five runs failed on the old merge);
-       the grade's lockstep; sign-off of the new tops (run U4)
+       the grade's lockstep; sign-off of the new tops (run U6)
    * - 55
      - The first row north of the sensor keep-out sits on a VSS rail that
        the grid does not reach
@@ -625,9 +625,8 @@ that covers it. Bench runs are named by their plusargs (see Test plan).
      - The floorplan splits every row within 0.55 um of the keep-out round
        it, as it does the rows that cross it, so each full-width rail next
        to the keep-out meets an M5 strap.
-     - The top's power grid database rebuilt on U4's netlist; sign-off's
-       static drop of a top built so has not run (run U5 stopped at
-       detailed routing)
+     - Sign-off's static drop of the top built so: 1.37% on VSS and 1.33%
+       on VDD (run U6)
    * - 56
      - The clock tree balanced at global route comes apart once extracted
      - medium
@@ -643,7 +642,29 @@ that covers it. Bench runs are named by their plusargs (see Test plan).
        time, so the layout keeps its cells and wires. It aims the spine's
        registers 8 ps before their row's partitions at SS, where the spine
        side's hold on partition outputs is the tightest share.
-     - ``make hru-clocks`` and ``make flat-timing`` on U4's routed database
-       with the change (spread 32.7 ps, port registers within 19.4 ps, flat
-       timing of func at SS and FF with no miss, run U4b); no top built
-       with it has been routed yet (run U5)
+     - ``make hru-clocks`` and ``make flat-timing`` on the routed top
+       (run U6: port registers within 23.3 ps of the mean, no flat timing
+       session fails)
+   * - 57
+     - A via from M7 over a partition lands on the partition's M6 blockage
+     - medium
+     - The partitions' abstracts block M1 to M6, and the top routes M7 over
+       them. The free M7 tracks between a partition's last M7 strap and its
+       spine-facing edge lie over the partition, and the router took them
+       for ``clk_row_1`` and dropped to M6 there: two shorts left after 64
+       passes (run U5).
+     - The top's detailed route blocks V6 over each partition and 0.04 um
+       round it, and M7 from each spine-facing edge 0.3 um inward.
+     - Two detailed routes of the top with no marker (run U6)
+   * - 58
+     - A long top net from a partition's output pin breaks the slew limit
+     - medium
+     - A partition's output pin drives the whole top-level wire to its
+       loads, and the routed change only swaps cells. The port buffer of
+       ``scan_out[9]``, 138 um from ``u_layer2``'s ``scan_out[1]``, read
+       367.4 ps at SS against 320 ps (run U6, first route).
+     - Global route gives each top net from a partition's output pin whose
+       pins span more than 100 um a buffer halfway to its farthest load
+       (six nets).
+     - Sign-off's ``electrical`` check of the top built so: worst slew
+       314.0 ps (run U6)

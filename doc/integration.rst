@@ -70,32 +70,22 @@ Ports               Clock   Budget     Meaning
 ==================  ======  =========  ======================================
 
 The unit's insertion delay, from its clock pin to the mean of its
-registers, was measured on the extracted layout of release run U3 (``make
+registers, was measured on the extracted layout of release run U6 (``make
 hru-clocks``). Every interface's budget counts from this mean, so the
 chip's tree can treat it as one sink of this delay on each clock.
 
 =======  ======  ==========  ==========
 Clock    Ports   SS (ps)     FF (ps)
 =======  ======  ==========  ==========
-clk      all     566.5       345.8
-pclk     all     90.1        53.6
+clk      all     527.4       315.9
+pclk     all     91.1        53.1
 =======  ======  ==========  ==========
 
-In run U3 every interface's port registers lie within 30 ps of the mean
-(27.1 ps at worst, on the pattern bank's road registers at SS), and the
-spine's registers span 540.0 to 596.5 ps at SS. Run T6, the last layout
-measured before the fix of ``trk_ready``, gave 558.2 and 341.6 ps on
+In run U6 every interface's port registers lie within 30 ps of the mean
+(23.3 ps at worst, on a lane's ``resp_ready`` register of the track port
+at SS), and the ``clk`` registers span 511.5 to 550.7 ps at SS. The first
+build of release 1.0 (run U3) had 566.5 ps at SS and 345.8 ps at FF on
 ``clk``.
-
-These figures are release 1.0's. The top that queues completions in
-completion order (run U4, not signed off) has 541.9 ps at SS and 324.1 ps
-at FF on ``clk`` and 94.9 ps and 54.6 ps on ``pclk``, and its port
-registers lie up to 41.1 ps from the mean at SS, where the tree's rows 2
-and 3 arrive at 520 to 525 ps and rows 0 and 1 at 548 and 567 ps.
-Balanced again on its extracted parasitics by the flow's routed change
-(run U4b), the same layout has 533.1 ps at SS and 322.0 ps at FF on
-``clk``, and its port registers lie within 19.4 ps of the mean. No top
-built with that change has been signed off.
 
 The project budgets the other top ports itself, from the same mean arrival:
 
@@ -143,22 +133,22 @@ Flat timing
 ``make flat-timing`` and ``make flat-timing-eco`` time the assembled unit
 flat in OpenSTA, both netlists with their extracted parasitics, in
 ``func`` and ``shift`` at SS and FF. Both builds meet them in release run
-U3 (0 of 8 sessions fail in each):
+U6 (0 of 8 sessions fail in each):
 
 ==========================  =====================  =====================
 Figure                      Frozen build           With the hit cap
 ==========================  =====================  =====================
-Whole unit, setup at SS     +45.3 ps (func)        +45.3 ps (func)
-Whole unit, hold at SS      +3.8 ps                +3.8 ps
-Whole unit, hold at FF      +6.4 ps                +8.2 ps
-Boundary paths, setup, SS   +192.4 ps              +195.5 ps
-Boundary paths, hold, FF    +64.0 ps               +60.7 ps
+Whole unit, setup at SS     +13.6 ps (func)        +9.5 ps (func)
+Whole unit, hold at SS      +12.9 ps               +8.8 ps
+Whole unit, hold at FF      +6.8 ps                +7.9 ps
+Boundary paths, setup, SS   +218.1 ps              +219.7 ps
+Boundary paths, hold, FF    +64.0 ps               +64.1 ps
 Unconstrained endpoints     0                      0
 ==========================  =====================  =====================
 
 Every boundary path meets timing, and each side of it lies within its
 share. The smallest margin of a boundary path, its flat slack less the
-partition's own slack at the same register, is 5.4 ps, on a partition
+partition's own slack at the same register, is 21.6 ps, on a partition
 output's hold at SS in the frozen build.
 
 Scan

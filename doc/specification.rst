@@ -476,9 +476,9 @@ and their corrected planned sizes are these:
 =========  ==================  ==================  ======================
 Level      Planned             After synthesis     Placed and routed
 =========  ==================  ==================  ======================
-Partition  22,000              13,830              16,009 (run U4)
-Spine      16,000              29,829              34,781 (run U4)
-Unit       192,000             140,469             162,853 and 48 SRAMs
+Partition  22,000              13,830              16,009 (run U5)
+Spine      16,000              29,829              34,683 (run U6)
+Unit       192,000             140,469             162,755 and 48 SRAMs
 =========  ==================  ==================  ======================
 
 The partition is smaller than planned with ``WALKERS`` at 6, the top of its

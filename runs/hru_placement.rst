@@ -59,6 +59,7 @@ partition's views exist. The static drop at the top was estimated only with
 the flow's own analysis (0.90% on each rail with pads at the bump points and
 27 mW a partition), which is not the sign-off figure.
 
-The placed top of run U4, drawn by ``make pictures``.
+The placed top of runs U5 and U6 (U6 reused U5's placement), drawn by
+``make pictures``.
 
 .. image:: images/hru_placed.png

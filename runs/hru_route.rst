@@ -108,6 +108,6 @@ engineering change on the routed database: hold buffers and resizing with
 the extracted parasitics, and a delay chain sized on global-route
 parasitics for row 1.
 
-The routed top of run U4, drawn by ``make pictures``.
+The routed top of run U6, drawn by ``make pictures``.
 
 .. image:: images/hru_routed.png

@@ -98,6 +98,12 @@ U5     top with the rows split     +10.3 at    0         +15.0   0          2 sh
        off the keep-out's edge;    global                at                 after 64         measured
        detailed route left 2       route                 GRT                passes
        shorts; stopped
+U6     U5's clock tree,            +9.8        0         +6.9    0          0 router  n/a    spine 5,553
+       repeaters on long                                                    markers,
+       partition nets, M7 vias                                              DRC 0
+       kept off the partitions;
+       routed, GDS; sign-off
+       PASS, both builds
 =====  ==========================  ==========  ========  ======  =========  ========  =====  ===============
 
 1 GHz grade runs
@@ -201,6 +207,8 @@ C13    ``.ci/run`` on a clean clone of commit       6 passed, 0 failed in 23 min
 C14    ``.ci/run`` on a clean clone of commit       6 passed, 0 failed in 21 minutes,
        75e52c5, empty ``HOME``                      beside the top's second route
                                                     (``scripts/route_repair.sh``)
+C15    ``.ci/run`` on a clean clone of commit       6 passed, 0 failed in 28 minutes,
+       15849c5, empty ``HOME``, beside run U6       beside U6's second route
 =====  ===========================================  =================================
 
 Function runs
@@ -336,6 +344,10 @@ U5     ``make signoff`` on a clean clone of         partition SIGNOFF PASS as in
                                                     shorts; stopped by hand when the
                                                     second phase began to route the
                                                     top again four times over
+U6     the steps of ``make signoff`` in U5's        both builds SIGNOFF PASS at both
+       clone, at commits 07866ad to 03c7c4b         levels; flat timing of both
+                                                    builds, clock arrival, scan shift
+                                                    and four-state checks pass
 =====  ===========================================  =================================
 
 Records
@@ -356,11 +368,12 @@ Records
   X5, S5 and V1)
 * The last two misses: ``trk_ready`` and the scan inputs' hold share (runs
   T8, R6 and X6)
-* Release runs (U1 to U5, and U4b on U4's routed top)
+* Release runs (U1 to U6, and U4b on U4's routed top)
 * The 1 GHz grade (runs A0 to A11)
 
 The pictures in ``images/`` are drawn by ``make pictures``: the placed
 ones (``scripts/layout_picture.tcl``) from the stitched databases, and the
 routed ones (``scripts/gds_picture.py``) from the GDS. The partition's are
-from release run U2 (U3 drew them the same pixel for pixel), and the top's
-from run U4.
+from release run U2 (U3 and U6 drew them the same pixel for pixel), the
+top's placed one from runs U5 and U6, whose placement is the same, and the
+top's routed ones from run U6.

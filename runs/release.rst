@@ -498,8 +498,108 @@ build, its first two tries each stopped on one more pin without an access
 point (``g_entry[3].word[22]`` of lane 1's buffer, then
 ``g_entry[6].word[11]`` of lane 2's), about 7 minutes a try. The third
 passed pin access and routed the whole top again: 1,311 markers after its
-first pass. It had not ended when these records were written, so no top
-with the fixes of commits b1d2624 and c17706a has been routed.
+first pass. It was stopped by the end of its session, and run U6 routed
+the top again from U5's global route instead.
+
+Run U6 (commits 07866ad to 03c7c4b)
+-----------------------------------
+
+The steps of ``make signoff``, run one at a time in run U5's clone, on
+U5's partition, partition with the hit cap and top up to the clock tree's
+balance at global route (``5_1_grt_clock.odb``). Their inputs did not
+change after commit c17706a, so they were not built again. CI run C15
+ran beside the top's second route.
+
+First route. Commit 07866ad blocks V6 over each partition and 0.04 um
+round it, and M7 from each partition's spine-facing edge 0.3 um inward,
+for the detailed route alone. From U5's global route at 12 threads, the
+router ended with no marker in 65 minutes (13,816, 2,114, 1,505, 52, 7,
+4, 3, 3, then 0 markers). The routed change swapped 22 cells. A partial
+sign-off of that top (``--only power,ir,slack,clocks,electrical``) passed
+the drop (VDD 1.33%, VSS 1.37%), the slack (+8.6 ps setup at SS, +6.9 ps
+hold at FF) and the clocks, and failed ``electrical`` on one pin:
+``output6725/A``, the port buffer of ``scan_out[9]``, read 367.4 ps of
+slew at SS against 320 ps, at the end of the net from ``u_layer2``'s
+``scan_out[1]``, whose pins lie 138 um apart. The routed change only swaps
+cells, and a partition's pin cannot be sized, so the top was routed again.
+
+Second route. Commit 15849c5 gives each top net from a partition's output
+pin whose pins span more than 100 um a BUFx4 halfway at global route, as
+the grade's flow does: six nets, the four scan outputs of ``u_layer2`` and
+one of ``u_layer0`` and ``u_layer5``, 105.6 to 138.4 um. The routing gate
+read the same figures as U5's (setup +10.3 ps at SS, hold +15.0 ps at FF,
+no overflow). The router ended with no marker in 56 minutes (14,003,
+2,249, 1,702, 31, 4, 4, then 0). The routed change swapped 22 cells and
+left the clock's registers spread over 39.1 ps at SS.
+
+Top with the hit cap. Its routed change first balanced the frozen top's
+clock tree again on the changed partition's views and swapped 3 of its
+buffers, so its sign-off failed ``frozen`` (``clock_tree: 3 changes``),
+though it met timing on those views before any swap (setup +14.3 ps at
+SS, hold +8.1 ps at FF). Commit 03c7c4b keeps the tree there; built
+again, its routed change swapped nothing. The commit does not change
+what the script does for the frozen top, so the frozen top was not built
+again.
+
+The first start of the top's sign-off was stopped after 10 minutes: its
+drop check passed, and the command fails a pending row under which
+nothing fails, so the rows of the drop and the record were removed
+(commit 77674d1) and the run started again with ``--record``.
+
+==============================  ========  ===========================================
+Step                            Result    Figures and cause
+==============================  ========  ===========================================
+``levels``                      pass      partition SIGNOFF PASS: setup +65.7 ps SS,
+                                          hold +10.6 ps FF, 35.49 mW (run U5)
+``hru-signoff``                 pass      SIGNOFF PASS with ``--record``: setup
+                                          +9.8 ps SS, hold +6.9 ps FF, 295.46 mW,
+                                          drop 1.33% VDD and 1.37% VSS, worst slew
+                                          314.0 ps, DRC and LVS pass
+``hru_layer_eco-signoff``       pass      SIGNOFF PASS: setup +40.6 ps, hold
+                                          +12.3 ps, 274 cells added, 0 resized
+``hru_eco-layout``              pass      no swap in the routed change
+``hru_eco-signoff``             pass      SIGNOFF PASS with ``--record``: setup
+                                          +14.0 ps SS, hold +6.9 ps FF, 294.13 mW,
+                                          drop 1.37% VSS, no change at the top
+``final-checks``                pass      SLVT 0.3% partition, 1.6% top
+``hru-clocks``,                 pass      port registers up to 23.3 ps (SS) off
+``hru_eco-clocks``                        the mean against 30 ps
+``flat-timing``                 pass      0 of 8 sessions fail; whole unit setup
+                                          +13.6 ps SS, hold +12.9 ps SS and
+                                          +6.8 ps FF; least out hold margin
+                                          21.6 ps (SS), in hold 28.9 ps (FF)
+``flat-timing-eco``             pass      0 of 8 sessions fail; whole unit setup
+                                          +9.5 ps SS, hold +8.8 ps SS and
+                                          +7.9 ps FF
+``scan-shift-hru_layer``,       pass      every chain shifts with no wrong bit
+``scan-shift-hru``,
+``scan-shift-hru_layer_eco``,
+``scan-shift-hru_eco``
+``fourstate``, ``proofs``       pass
+``views``                       pass      four hand-offs under ``build/handoff``
+==============================  ========  ===========================================
+
+The top's sign-off printed::
+
+    PASS  ir           2 of 2 items passed, 453 s
+    SIGNOFF PASS hru: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+and the top's with the hit cap::
+
+    PASS  frozen       25 of 25 items passed, 218 s
+    SIGNOFF PASS hru_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Both ``--record`` runs renewed the tops' rows of ``runs/signoff.csv``. The
+partitions' rows stay as U4 recorded them, which U5's partition and U6's
+sign-off of the partition with the hit cap repeated to the last digit.
+
+The top has 34,683 cells and 937 hold buffers (407 on port paths, 424 on
+scan hops, 106 functional; ``scripts/hold_buffers.tcl``). Its worst slew,
+314.0 ps at SS on ``place4870/A``, leaves 6 ps to the limit.
+
+The run took 4 hours, from the first route at 03:26 to the views at
+07:24, on 15 cores with up to four steps side by side. ``make signoff``
+was not run from a clean checkout of commit 03c7c4b.
 
 Release 1.0 beside the 1 GHz grade
 ----------------------------------

@@ -40,20 +40,20 @@ hru_eco,bench_hits_per_cycle,6.307
 hru_eco,bench_road_latency_cycles,10
 hru_eco,bench_steady_end_ns,4128.4
 hru_eco,bench_steady_start_ns,2513
-hru_eco,cell_area_um2,5145.56
+hru_eco,cell_area_um2,5553.29
 hru_eco,core_area_um2,164410
 hru_eco,die_area_um2,165288
 hru_eco,eco_top_changes,0
 hru_eco,excepted_endpoints,1074
 hru_eco,exceptions,15
-hru_eco,hold_slack_ns,0.004007
+hru_eco,hold_slack_ns,0.006888
 hru_eco,max_delays_ns,11.111
 hru_eco,period_ns,1.111
-hru_eco,power_mw,292.745
-hru_eco,setup_slack_ns,0.045416
-hru_eco,synth_cells,27197
-hru_eco,timed_endpoints,32160
-hru_eco,wire_length_um,342374
+hru_eco,power_mw,294.131
+hru_eco,setup_slack_ns,0.01396
+hru_eco,synth_cells,29829
+hru_eco,timed_endpoints,34144
+hru_eco,wire_length_um,366597
 hru_layer,bench_cycles,3745
 hru_layer,bench_hits_per_cycle,6.307
 hru_layer,bench_road_latency_cycles,10

@@ -8,33 +8,16 @@ eight copies of one layer partition (`hru_layer`, 48 SRAM macros in all)
 around a central spine (`hru`), with the west column mirrored and a sensor
 keep-out on the spine.
 
-![Routed top level, run U4](runs/images/hru_routed_small.png)
+![Routed top level, run U6](runs/images/hru_routed_small.png)
 
-Release 1.0 (design files of commit 67777bb) was signed off by release run
-U3, but its merge queued completion records lowest slot first, so a record
-could wait behind later ones without bound. The current design queues them
-in the order in which their slots completed (commit 6991473), which changes
-the top of both builds, and it is not signed off yet. Run U4 (`make
-signoff`, started in a clean clone of commit 0295016 and resumed in the
-same clone at 2d77f7a) signed off the partition and the partition with the
-hit cap again, and routed both tops with no router marker. The top ended in
-SIGNOFF FAIL on the static drop on VSS (2.04% against 1.5%) and on
-`record`, and missed the project's own clock arrival limit and the flat
-timing's hold shares. Every other check of the top passed, with setup
-+23.8 ps at SS and hold +0.9 ps at FF.
-
-The causes of U4's misses were found on its databases, and the flow now
-mends them (`runs/release.rst`): the first row north of the sensor
-keep-out sat on a VSS rail that the grid did not reach (commit b1d2624
-splits that row off), and the global route's estimate misplaced the clock
-rows by up to 32 ps, so the routed change now balances the tree again on
-the extracted parasitics by swapping threshold flavours (commits b1d2624
-and c17706a). On U4's routed top that change alone brings the port
-registers within 19.4 ps of the mean and flat timing of func at SS and FF
-to no miss (run U4b). Run U5 (`make signoff` in a clean clone of c17706a)
-signed the partition off again and passed the top's routing gate, but its
-detailed route left 2 shorts between a clock net and a partition's edge,
-so no top with the fixes has been signed off.
+Release 1.0 is the design files of commit 03c7c4b, which release run U6
+built and signed off at both levels, for the frozen build and the build
+with the hit cap: every level ends in SIGNOFF PASS, flat timing of both
+builds fails no session, and the clock arrival, scan shift and four-state
+checks pass. Its merge queues completion records in the order in which
+their slots completed (commit 6991473). The first build of release 1.0,
+commit 67777bb (run U3), queued them lowest slot first, so a record could
+wait behind later ones without bound.
 
 A 1 GHz grade of the unit with the hit cap (release 1.1) is built and laid
 out at both levels, but it is not signed off. Its partition ends in SIGNOFF
@@ -47,32 +30,32 @@ below).
 
 ## Targets and results
 
-Figures come from run U4, the current design, unless the last column names
-another run. Run U3 is release 1.0 (commit 67777bb), whose partitions are
-the same and whose top still queued completions lowest slot first. The run
+Figures come from release run U6 (commit 03c7c4b) unless the last column
+names another run. U6 reused run U5's partitions, whose stages had not
+changed, and signed the partition with the hit cap off again. The run
 table and a record of each run are in `runs/`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, partition, routed and extracted | 1.111 ns at SS, 0.63 V, 100 C | setup +65.7 ps (SS), hold +10.6 ps (FF) | U4 |
-| Core clock, partition with the hit cap | 1.111 ns at SS | setup +40.6 ps (SS), hold +12.3 ps (FF) | U4 |
-| Core clock, top, routed and extracted | 1.111 ns at SS | setup +23.8 ps (SS), hold +0.9 ps (FF); with the hit cap +26.2 ps and +0.9 ps | U4 |
-| Flat timing of the unit, both modes, SS and FF | no violation, each side within its share | 2 of 8 sessions fail in each build (func and shift at SS): the spine side of 48 partition outputs (31 with the hit cap) takes down to 13.1 ps more hold than its share; whole unit setup +23.4 ps (SS), hold +9.1 ps (SS) and +0.8 ps (FF); no unconstrained endpoint (missed) | U4 |
-| Hit cap change, cells added or resized | at most 2% of the partition (320 of 16,009) | 274 added, 0 resized | U4 |
-| Sustained workload, four active walkers | at least 6 hits a cycle | 6.307 | U4 |
-| Road latency, no contention | at most 13 cycles | 10 | U4 |
-| Unit cells | about 192,000 and 48 SRAMs | 162,853 placed (8 x 16,009 and 34,781) and 48 SRAMs; 130,064 logic cells over both levels after synthesis (`all_levels_cells`) | U4 |
-| Partition utilization | 50% | 42.6% | U4 |
-| SLVT share, each level | at most 25% | 0.3% partition, 2.4% top | U4 |
-| Coverage | 90% of lines and branches | top 99.7% and 99.7%, partition 100% and 100% | U4 |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 28 of 30, 20 of 20; with the hit cap 29 of 30, 20 of 20; top 28 of 30, 19 of 20 (the second survivor, an SRAM address bit, is one that the command sets aside, but its analysis timed out on the loaded machine) | U4 |
-| Static IR drop | 0.5% partition, 1.5% top | partition 0.40%, top 2.04% on VSS, with the hit cap 1.96% (both missed) | U4 |
-| Clock slew at TT | at most 60 ps | partition 56.8 ps, with the hit cap 56.9 ps, top 20.4 ps | U4 |
-| Port registers off their mean clock arrival | at most 30 ps (own), 55.6 ps (sign-off) | partition 23.3 ps, top 41.1 ps at SS (missed against the own limit); 19.4 ps with the flow's routed balance on the same layout | U4, U4b |
-| Hold buffers | none planned | partition 1,107, top 955 (port 399, scan 430, functional 126) | U4 |
-| Routing, DRC and LVS | clean | every level: no router marker, DRC 0, LVS pass | U4 |
-| Scan shift, every chain | no wrong bit | the partition's 4 chains, with and without the hit cap, and the top's 40 chains in both builds | U4 |
-| Power on the workload | none set | partition 35.5 mW, with the hit cap 35.4 mW, top 295.4 mW, with the hit cap 294.1 mW | U4 |
+| Core clock, partition, routed and extracted | 1.111 ns at SS, 0.63 V, 100 C | setup +65.7 ps (SS), hold +10.6 ps (FF) | U5 |
+| Core clock, partition with the hit cap | 1.111 ns at SS | setup +40.6 ps (SS), hold +12.3 ps (FF) | U6 |
+| Core clock, top, routed and extracted | 1.111 ns at SS | setup +9.8 ps (SS), hold +6.9 ps (FF); with the hit cap +14.0 ps and +6.9 ps | U6 |
+| Flat timing of the unit, both modes, SS and FF | no violation, each side within its share | 0 of 8 sessions fail in either build; whole unit setup +13.6 ps (SS), hold +12.9 ps (SS) and +6.8 ps (FF); no unconstrained endpoint | U6 |
+| Hit cap change, cells added or resized | at most 2% of the partition (320 of 16,009) | 274 added, 0 resized | U6 |
+| Sustained workload, four active walkers | at least 6 hits a cycle | 6.307 | U6 |
+| Road latency, no contention | at most 13 cycles | 10 | U6 |
+| Unit cells | about 192,000 and 48 SRAMs | 162,755 placed (8 x 16,009 and 34,683) and 48 SRAMs; 130,064 logic cells over both levels after synthesis (`all_levels_cells`) | U6 |
+| Partition utilization | 50% | 42.6% | U5 |
+| SLVT share, each level | at most 25% | 0.3% partition, 1.6% top | U6 |
+| Coverage | 90% of lines and branches | top 99.7% and 99.7%, partition 100% and 100% | U6, U5 |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 28 of 30, 20 of 20; with the hit cap 29 of 30, 20 of 20; top 29 of 30, 19 of 20 | U5, U6 |
+| Static IR drop | 0.5% partition, 1.5% top | partition 0.40%, top 1.37% (VSS), with the hit cap 1.37% | U5, U6 |
+| Clock slew at TT | at most 60 ps | partition 56.8 ps, with the hit cap 56.9 ps, top 21.7 ps | U5, U6 |
+| Port registers off their mean clock arrival | at most 30 ps (own), 55.6 ps (sign-off) | partition 23.3 ps, top 23.3 ps at SS | U5, U6 |
+| Hold buffers | none planned | partition 1,107, top 937 (port 407, scan 424, functional 106) | U5, U6 |
+| Routing, DRC and LVS | clean | every level: no router marker, DRC 0, LVS pass | U5, U6 |
+| Scan shift, every chain | no wrong bit | the partition's 4 chains, with and without the hit cap, and the top's 40 chains in both builds | U6 |
+| Power on the workload | none set | partition 35.5 mW, with the hit cap 35.4 mW, top 295.5 mW, with the hit cap 294.1 mW | U5, U6 |
 
 The unit's size is set out in the specification (Floorplan, Size): the
 partition is 63% of its planned size after synthesis with the walker count
@@ -86,46 +69,30 @@ the slot protocol and the table pipeline (`make model`), the RTL at full
 size with completion records in completion order, the testbench with its
 reference model (twelve runs, all pass, with the record order check in
 every run), coverage and mutants at both levels, the constraints of both
-modes at both levels, the sign-off of the partition and the changed
-partition (runs U4 and U5), the four-state reset simulation, the proof of the
+modes at both levels, the sign-off of every level of both builds (the
+partition in run U5, the partition with the hit cap, the top and the top
+with the hit cap in run U6), flat timing of both builds, the clock arrival
+check of both tops, the four-state reset simulation, the proof of the
 registered port enable (`make proofs`), the scan shift simulation of every
 build, and the hit cap's specification, review, patches, bench and
 engineering change.
 
-Open, with their rows in `signoff/pending`:
+Open, with its row in `signoff/pending`: the partition's utilization is
+42.6% against 50%, because the RTL is smaller than the plan's estimate and
+the 84 um table macro sets the outline.
 
-* The top's static drop on VSS is 2.04% against 1.5%, and 1.96% with the
-  hit cap (run U4). Every point over 10.5 mV lies on the VSS rail of the
-  first row north of the sensor keep-out, which had no via to the M5
-  straps over the keep-out's width; the spine's north clock root sat on
-  it. The floorplan now leaves rows that close to the keep-out out
-  (commit b1d2624), and every full-width rail beside it then meets a
-  strap, but no top built so has been routed and signed off.
-* The top's port registers lie up to 41.1 ps from the mean clock arrival
-  at SS against the project's own 30 ps (`make hru-clocks`), within
-  sign-off's 55.6 ps, and flat timing fails 2 of 8 sessions in each build
-  on the spine side's hold share of partition outputs (run U4). The
-  global route's estimate put the north clock rows' wire capacitance 25
-  to 40% above the extraction, so rows 2 and 3 arrived early once routed.
-  The routed change now balances the tree on the extracted parasitics
-  (commits b1d2624 and c17706a); on U4's routed top it gives 19.4 ps and
-  no flat-timing miss in func at SS and FF (run U4b, shift and the build
-  with the hit cap not run).
-* No top with these fixes is routed: run U5's detailed route left 2 shorts
-  on M6 between `clk_row_1` and `u_layer2`'s blockage at the partition's
-  edge after 64 passes. A second try on only that net stopped on a pin of
-  another net without an access point (DRT-1231); `scripts/route_repair.sh`
-  retries with each such pin's net routed again (see Building).
-* The `record` check of both tops, because the age matrix moved the top's
-  figures (29,829 cells after synthesis against 27,197, cell area 5,562
-  against 5,166 um2). The rows are to be renewed with `signoff --record`
-  on the top that signs off.
-* The partition's utilization is 42.6% against 50%, because the RTL is
-  smaller than the plan's estimate and the 84 um table macro sets the
-  outline.
-* The sign-off command's mutant check failed once to start a bench run
-  ("Text file busy") when a second top-level sign-off ran beside it (run
-  U4, as in U2). It is the command's fault, so it has no pending row.
+Weaknesses seen in run U6 and left as they are:
+
+* The top's margins are thin: setup +9.8 ps at SS, on an input path from
+  `hit_valid[3]`, hold +6.9 ps at FF, on one from `hit_data[181]`, and the
+  worst slew 314.0 ps against 320 ps, on `place4870/A`.
+* Run U6 ran the steps of `make signoff` one at a time in the clone of run
+  U5, on U5's partitions and top stages up to the clock tree's balance at
+  global route, whose inputs had not changed; `make signoff` has not been
+  run on commit 03c7c4b from a clean checkout.
+* When the top's detailed route fails, the second phase of `make signoff`
+  starts its steps side by side, and each of them that needs the routed
+  top begins the route again into the same files (run U5).
 
 Two mutants that no port of the unit can observe are listed in the test
 plan at each level.
@@ -134,15 +101,23 @@ plan at each level.
 
 Release 1.0 is named by its commits, because a clone of the repository
 carries no tags. Its design sources, constraints, flow scripts and sign-off
-configurations are those of commit 67777bb, which release run U3 built and
-signed off, and its records run up to commit 80cb9f9. The commits between
-them change only the README, the run records under `runs/`, the run names
-in `doc/` and the wording of the utilization row in `signoff/pending`.
+configurations are those of commit 03c7c4b, which release run U6 built and
+signed off. The commits after it change only the README, the run records
+and the run table under `runs/`, and the layout pictures. The first build
+of release 1.0, commit 67777bb (run U3), is superseded: its merge queued
+completion records lowest slot first (design review, row 54).
 
-The hand-off is built from commit 67777bb, not kept in the repository. In a
-checkout of that commit, `make signoff` rebuilds and judges both builds,
-and `make views` then writes the views that the integration notes describe, under `build/handoff` for the
-frozen build and `build/handoff/eco` for the build with the hit cap:
+The scripts of a metal change that the current layout no longer needs stay
+in the tree, outside the build and CI: `scripts/route_repair.sh` and
+`flow/hru/route_repair.tcl` route once more the nets that the router's
+report names on a failed top route, and commit 15849c5 runs them from the
+top's routing rule.
+
+The hand-off is built from commit 03c7c4b, not kept in the repository. In
+a checkout of that commit, `make signoff` rebuilds and judges both builds,
+and `make views` then writes the views that the integration notes
+describe, under `build/handoff` for the frozen build and
+`build/handoff/eco` for the build with the hit cap:
 
 | View | Frozen build | With the hit cap |
 |---|---|---|
@@ -178,6 +153,9 @@ port's registers held beside its pins, and bumps on a 34.56 um pitch.
 The grade leaves the 1.0 builds' design files as they are. Its own files
 are `flow/grade.mk`, `grade/`, `tests/lockstep*` and the grade's sign-off
 configurations, with two include lines and one CI step in the `Makefile`.
+Its copy of the flow also carries the release's fixes of run U6 (the
+top's detailed route keeps M7 vias off the partitions, and the routing
+rule has no route repair), which no grade layout has been built with.
 Every grade run listed below was built before the completion queue was
 ordered by completion time. `grade/rtl.patch` carries that order into the
 grade's merge, and the grade's bench and lockstep pass on it, but no grade
@@ -331,7 +309,7 @@ You need these tools on the machine:
 The top's detailed routing runs at 12 threads and every other stage at 4
 or 8, and each stage repeats exactly only at its own thread count. The
 top's detailed routing takes 53 minutes to 1 hour 38 minutes and needs
-about 24 GB of memory. `make signoff` runs its steps in four phases, side
+about 25 GB of memory. `make signoff` runs its steps in four phases, side
 by side within each, with a log and an exit status for each step under
 `build/release`. On 15 cores and 48 GB it takes 2 hours 37 minutes (run
 U3) to 5 hours 5 minutes (a clean rebuild of commit 80cb9f9 on another
@@ -339,15 +317,12 @@ machine of the same size), because such machines are shared.
 Two top-level sign-off runs side by side fit in that memory, and three
 did not.
 
-Where the top's detailed route ends with router markers, the stage routes
-the nets that the router's report names once more on the failed database
-(`scripts/route_repair.sh` and `flow/hru/route_repair.tcl`); when that
-second route stops on a pin without an access point, the pin's net is
-routed again as well, up to 20 tries. It was written after run U5, whose
-route left 2 shorts, and no try of it has yet ended in a routed top: on
-U5's failed database the first two tries each stopped on one more such
-pin, and the third began routing, with 1,311 markers after its first pass
-over the whole top, when this was written.
+The top's detailed route stops the build when the router leaves a marker.
+The route repair scripts named under Release 1.0 are not part of the
+build: no try of them ended in a routed top. On run U5's failed database
+the first two tries each stopped on one more pin without an access point,
+and the third began routing the whole top again (1,311 markers after its
+first pass) and was stopped.
 
 Results go to `build/`, which is not kept. The documents are in `doc/`: the
 specification, the interface description, the integration notes, the
