@@ -209,6 +209,8 @@ C14    ``.ci/run`` on a clean clone of commit       6 passed, 0 failed in 21 min
                                                     (``scripts/route_repair.sh``)
 C15    ``.ci/run`` on a clean clone of commit       6 passed, 0 failed in 28 minutes,
        15849c5, empty ``HOME``, beside run U6       beside U6's second route
+C16    ``.ci/run`` on a clean clone of commit       6 passed, 0 failed in 15 minutes
+       69e2113, empty ``HOME``, after run U6
 =====  ===========================================  =================================
 
 Function runs
