@@ -100,11 +100,14 @@ plan at each level.
 ## Release 1.0
 
 Release 1.0 is named by its commits, because a clone of the repository
-carries no tags. Its design sources, constraints, flow scripts and sign-off
-configurations are those of commit 03c7c4b, which release run U6 built and
-signed off. The commits after it change only the README, the run records
-and the run table under `runs/`, and the layout pictures. The first build
-of release 1.0, commit 67777bb (run U3), is superseded: its merge queued
+carries no tags. Its design sources, constraints, flow scripts and
+sign-off configurations are those of commit 03c7c4b, which release run U6
+built and signed off. The commits after it change only the README; in
+`doc/`, the run figures, run names, placed cell counts and review rows;
+the open rows of `signoff/pending`; the run records and the run table
+under `runs/`; and the layout pictures. The documents of the latest commit
+therefore describe the hand-off of release run U6. The first build of
+release 1.0, commit 67777bb (run U3), is superseded: its merge queued
 completion records lowest slot first (design review, row 54).
 
 The scripts of a metal change that the current layout no longer needs stay
